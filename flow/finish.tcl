@@ -1,7 +1,7 @@
 # Fill and layout stream
 source flow/setup.tcl
 read_libraries {slow fast}
-read_db $build/5_route.odb
+read_db $build/5_3_eco.odb
 set ::clock_tree_built 1
 setup_timing
 set stage_start [clock seconds]
@@ -22,11 +22,12 @@ write_db $build/final.odb
 write_def $build/final.def
 
 # Extract once, since the kit has one set of rules, and read the result at each corner
+# A parasitics name (read_spef -name) leaves the scenes on estimated wires, so none is given
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/final.spef
 foreach corner {slow fast} {
-  read_spef -name $corner -corner $corner $build/final.spef
+  read_spef -corner $corner $build/final.spef
 }
 
 # Report timing on the extracted wires

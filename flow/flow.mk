@@ -2,7 +2,7 @@
 
 QM_DESIGN ?= design.json
 QM_BUILD ?= build/qm
-FLOW_THREADS ?= $(if $(CI),4,8)
+FLOW_THREADS ?= 4
 FLOW_VTS ?= LVT RVT SLVT
 
 # Read the top, sources and clocks from the design description
@@ -17,7 +17,11 @@ export QM_TOP QM_BUILD QM_RTL QM_INC QM_DEFINES QM_CLOCKS FLOW_THREADS FLOW_VTS
 
 QM_SETUP := flow/setup.tcl flow/dont_use.tcl
 QM_SDC := flow/queue_manager.sdc
-QM_OPENROAD = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) -log $(QM_BUILD)/logs/$(basename $(@F)).log
+QM_OPENROAD = QT_QPA_PLATFORM=offscreen FLOW_THREADS=$(STAGE_THREADS) openroad -exit -no_init -no_splash -threads $(STAGE_THREADS) -log $(QM_BUILD)/logs/$(basename $(@F)).log
+
+# Pin each stage's thread count, since a stage repeats exactly only at a fixed count
+STAGE_THREADS := 4
+$(QM_BUILD)/4_cts.odb $(QM_BUILD)/5_2_global_repair.odb $(QM_BUILD)/5_route.odb $(QM_BUILD)/5_3_eco.odb $(QM_BUILD)/final.odb $(QM_BUILD)/final.gds: STAGE_THREADS := 6
 
 # Track content, not time: a stage runs again only when one of its inputs changed
 qm_hash = $(addprefix $(QM_BUILD)/hash/,$(addsuffix .sha256,$(1)))
@@ -26,7 +30,7 @@ $(QM_BUILD)/hash/%.sha256: % qm_force
 	@mkdir -p $(@D)
 	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
 
-.PHONY: qm_force synth floorplan place cts global_route route finish signoff clock_report clock_report_case qm_design check_floorplan check_floorplan_cases
+.PHONY: qm_force synth floorplan place cts global_route route eco finish signoff clock_report clock_report_case qm_design check_floorplan check_floorplan_cases
 qm_force:
 
 qm_design:
@@ -38,6 +42,7 @@ place: $(QM_BUILD)/3_place.odb
 cts: $(QM_BUILD)/4_cts.odb
 global_route: $(QM_BUILD)/5_2_global_repair.odb
 route: $(QM_BUILD)/5_route.odb
+eco: $(QM_BUILD)/5_3_eco.odb
 finish: $(QM_BUILD)/final.gds
 
 # Run Yosys on one thread: its parallel passes once aborted a clean CI run with heap corruption
@@ -64,8 +69,12 @@ $(QM_BUILD)/5_2_global_repair.odb: $(call qm_hash,$(QM_BUILD)/4_cts.odb $(QM_SET
 $(QM_BUILD)/5_route.odb: $(call qm_hash,$(QM_BUILD)/5_2_global_repair.odb $(QM_SETUP) $(QM_SDC) flow/detail_route.tcl)
 	$(QM_OPENROAD) flow/detail_route.tcl
 
+# Repair the routed design on its extracted wires and route the changes
+$(QM_BUILD)/5_3_eco.odb: $(call qm_hash,$(QM_BUILD)/5_route.odb $(QM_SETUP) $(QM_SDC) flow/eco.tcl)
+	$(QM_OPENROAD) flow/eco.tcl
+
 # The final database, DEF, parasitics and GDS come from one stage
-$(QM_BUILD)/final.odb $(QM_BUILD)/final.gds &: $(call qm_hash,$(QM_BUILD)/5_route.odb $(QM_SETUP) $(QM_SDC) flow/finish.tcl)
+$(QM_BUILD)/final.odb $(QM_BUILD)/final.gds &: $(call qm_hash,$(QM_BUILD)/5_3_eco.odb $(QM_SETUP) $(QM_SDC) flow/finish.tcl)
 	$(QM_OPENROAD) flow/finish.tcl
 
 # Skew and insertion delay of the register trees and the SLVT share, on the routed design
@@ -80,9 +89,11 @@ clock_report_case: $(QM_BUILD)/3_place.odb
 	else grep FAIL $(QM_BUILD)/cases/clock_report.log; echo "clock_report_case: clock_report fails on $<, as it should"; fi
 
 # Build to the GDS, run every sign-off check, then the project's own checks; fail if any of them failed
+# Give SIGNOFF_FLAGS=--record to write the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff: $(QM_BUILD)/final.gds $(QM_BUILD)/final.odb
 	@status=0; \
-	signoff run $(CONFIG) -D build=$(QM_BUILD) --out $(QM_BUILD)/signoff/full -j $(FLOW_THREADS) || status=1; \
+	signoff run $(CONFIG) -D build=$(QM_BUILD) --out $(QM_BUILD)/signoff/full -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory QM_BUILD=$(QM_BUILD) FLOW_THREADS=$(FLOW_THREADS) check_floorplan clock_report || status=1; \
 	exit $$status
 

@@ -1,0 +1,319 @@
+# Routed design repair
+source flow/setup.tcl
+read_libraries {slow fast}
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+setup_timing
+set_routing_layers -signal $min_routing_layer-[lindex $signal_layers end] -clock $min_clock_layer-[lindex $signal_layers end]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set stage_start [clock seconds]
+
+# Extract the routed wires and read them at each corner, as sign-off does
+proc extract_and_read {spef} {
+  global platform_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+extract_and_read $build/5_route.spef
+report_stage 5_3_eco_extracted [expr {[clock seconds] - $stage_start}]
+
+# Each net's pins and each cell's master and place, to find the nets that a repair round touches
+proc layout_snapshot {} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+  }
+  return [list $cells $nets]
+}
+
+# Register clock pins below a net, through buffers, inverters and clock gates
+proc registers_below {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|CKINV|INV|ICG)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif {[regexp {^(SDFH|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found [sta::find_pin "[$inst getName]/CLK"]
+      }
+    }
+  }
+  return $found
+}
+
+# Mean slow-corner clock latency of some register clock pins, in ps
+proc mean_latency {clock pins} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach pin $pins {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set sum [expr {$sum + [dict get $times $clock slow]}]
+  }
+  return [expr {1e12 * $sum / [llength $pins]}]
+}
+
+# Report the spread of the registers on port paths, which sign-off holds within 5% of the period of their mean
+proc port_register_spread {clock patterns} {
+  set block [ord::get_db_block]
+  set pins {}
+  set seen {}
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend queue [list [$bterm getIoType] [$bterm getNet]]
+      }
+    }
+  }
+
+  # Follow each port through logic to the first registers, forward from inputs and backward from outputs
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item direction net
+    if {$net eq "NULL" || [dict exists $seen $direction,[$net getName]]} {
+      continue
+    }
+    dict set seen $direction,[$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$iterm isOutputSignal] != ($direction eq "OUTPUT")} {
+        continue
+      }
+      if {[regexp {^(SDFH|DFF)} [$master getName]]} {
+        if {$direction eq "OUTPUT" || [[$iterm getMTerm] getName] eq "D"} {
+          dict set pins [sta::find_pin "[$inst getName]/CLK"] 1
+        }
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] == ($direction eq "INPUT") && [[$other getMTerm] getSigType] ni {POWER GROUND}} {
+          lappend queue [list $direction [$other getNet]]
+        }
+      }
+    }
+  }
+  set pins [dict keys $pins]
+  set mean [mean_latency $clock $pins]
+  set low 1e9
+  set high -1e9
+  foreach pin $pins {
+    set latency [expr {1e12 * [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock slow]}]
+    set low [expr {min($low, $latency)}]
+    set high [expr {max($high, $latency)}]
+  }
+  puts [format "eco: %d %s port registers, mean %.1f ps, from %.1f to %.1f ps" [llength $pins] $clock $mean $low $high]
+}
+
+# Reroute what changes below, from here on
+set before [layout_snapshot]
+global_route -start_incremental
+
+# Clock gates and the registers that each one clocks
+set gates {}
+set gated {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pins [registers_below [[$inst findITerm GCLK] getNet]]
+  if {[llength $pins]} {
+    dict set gates [$inst getName] $pins
+    foreach pin $pins {
+      dict set gated $pin 1
+    }
+  }
+}
+
+# Mean latency of the free registers of each clock
+set free {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[dict exists $gated $pin] || ![regexp {^(SDFH|DFF)} [[[$pin instance] cell] name]]} {
+    continue
+  }
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  foreach clock [dict keys $times] {
+    dict lappend free $clock $pin
+  }
+}
+set free_latency {}
+dict for {clock pins} $free {
+  dict set free_latency $clock [mean_latency $clock $pins]
+  puts [format "eco: %d free %s registers, mean latency %.1f ps" [llength $pins] $clock [dict get $free_latency $clock]]
+}
+
+port_register_spread clk {in_* crd_* vd_* eg_*}
+
+# Delay each gated branch to its free registers' mean, since the tree builder hangs clock gates on its early macro tree
+set clock_delay_buffer BUFx4_ASAP7_75t_$primary_tag
+# Stop within half a buffer's delay of the target, which lies a little late, since a few port registers on free leaves arrive 60 ps after the mean
+set clock_balance_tolerance 12
+set clock_balance_offset 10
+set clock_balance_max_buffers 8
+set added 0
+dict for {name pins} $gates {
+  set gate [$block findInst $name]
+  set clock [lindex [dict keys [::clock_arrival::at_vertex [lindex [[lindex $pins 0] vertices] 0] rise]] 0]
+  set target [expr {[dict get $free_latency $clock] + $clock_balance_offset}]
+  set latency [mean_latency $clock $pins]
+  set start_latency $latency
+  set count 0
+  while {$target - $latency > $clock_balance_tolerance && $count < $clock_balance_max_buffers} {
+    lassign [$gate getLocation] x y
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [sta::find_pin $name/CLK] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_balance_$added -net_name clock_balance_net_$added
+    incr added
+    incr count
+    set latency [mean_latency $clock $pins]
+  }
+  puts [format "eco: %s on %s, %d registers, %.1f ps to %.1f ps with %d buffers" $name $clock [llength $pins] $start_latency $latency $count]
+}
+puts "eco: $added clock balance buffers"
+
+port_register_spread clk {in_* crd_* vd_* eg_*}
+
+# Give each SRAM clock pin a buffer of its own beside the leaf buffer, so the macro's 25 fF and its long wire leave the register leaf
+set sram_clock_buffer BUFx12f_ASAP7_75t_$primary_tag
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm $sram_clock_pin]
+  set driver ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  lassign [$driver getAvgXY] found x y
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [sta::find_pin [$inst getName]/$sram_clock_pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name sram_clock_[$inst getId] -net_name sram_clock_net_[$inst getId]
+}
+report_stage 5_3_eco_clock [expr {[clock seconds] - $stage_start}]
+
+# Legalize the new and resized cells, take the wires off the nets they touch, and route those again
+proc route_changes {round before} {
+  global build reports detailed_route_end_iteration
+  set block [ord::get_db_block]
+  lassign $before cells nets
+
+  # Lock every other cell while legalizing
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [$inst getPlacementStatus] eq "PLACED" && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  # Find nets that are new, whose pins changed, or whose cells changed or moved
+  lassign [layout_snapshot] cells_after nets_after
+  set dirty {}
+  dict for {name pins} $nets_after {
+    if {![dict exists $nets $name] || [dict get $nets $name] ne $pins} {
+      dict set dirty $name 1
+    }
+  }
+  dict for {name cell} $cells_after {
+    if {![dict exists $cells $name] || [dict get $cells $name] ne $cell} {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+          dict set dirty [$net getName] 1
+        }
+      }
+    }
+  }
+
+  # Take their wires off
+  set unwired 0
+  foreach name [dict keys $dirty] {
+    set net [$block findNet $name]
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unwired
+    }
+  }
+  puts "eco: round $round, [dict size $dirty] nets changed, $unwired wires taken off"
+  global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion_$round.rpt
+
+  # Route them in detail
+  detailed_route \
+    -output_drc $reports/5_3_eco_drc_$round.rpt \
+    -droute_end_iter $detailed_route_end_iteration \
+    -drc_report_iter_step 10 \
+    -verbose 1
+  check_antennas -report_file $reports/5_3_eco_antennas_$round.rpt
+  extract_and_read $build/5_3_eco.spef
+}
+
+# Repair slew and capacitance on the extracted wires, then setup at the slow corner and hold at the fast one
+# Nets that a repair changes lose their extracted wires until the next extraction, hence the margins
+set eco_setup_margin 15
+set eco_hold_margin 15
+proc repair_all {round} {
+  global eco_setup_margin eco_hold_margin repair_tns_percent max_buffer_percent max_utilization stage_start
+  repair_design
+  report_stage 5_3_eco_design_$round [expr {[clock seconds] - $stage_start}]
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
+  report_stage 5_3_eco_setup_$round [expr {[clock seconds] - $stage_start}]
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
+  report_stage 5_3_eco_hold_$round [expr {[clock seconds] - $stage_start}]
+}
+repair_all 1
+route_changes 1 $before
+report_stage 5_3_eco_routed_1 [expr {[clock seconds] - $stage_start}]
+
+# Run a second round only where the first left misses on the extracted wires
+set slew_misses [sta::max_slew_violation_count]
+if {[sta::worst_slack -max -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0 || $slew_misses > 0} {
+  puts "eco: second round for $slew_misses slew misses and the slack above"
+  set before [layout_snapshot]
+  global_route -start_incremental
+  repair_all 2
+  route_changes 2 $before
+  report_stage 5_3_eco_routed_2 [expr {[clock seconds] - $stage_start}]
+}
+write_db $build/5_3_eco.odb
+
+# Report the repaired design on its extracted wires
+port_register_spread clk {in_* crd_* vd_* eg_*}
+report_checks -path_delay max -group_path_count 10 -scenes slow -format full_clock_expanded > $reports/5_3_eco_timing.rpt
+report_checks -path_delay min -group_path_count 10 -scenes fast -format full_clock_expanded >> $reports/5_3_eco_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/5_3_eco_timing.rpt
+report_stage 5_3_eco [expr {[clock seconds] - $stage_start}]

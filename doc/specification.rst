@@ -1028,6 +1028,23 @@ head link word and the flow, old epoch and old tail of each verdict register sit
 they are loaded, and they have no reset value. The three egress places are not gated, because ``eg_ready`` arrives
 late in the cycle and drives their load enables directly.
 
+Clock tree
+----------
+
+The tree builder builds one register tree for each clock from its port, with 24 registers at most under a leaf buffer
+and leaf clusters 50 um across at most. The SRAM clock pins are taken off the clock net before the tree is built,
+because the builder would otherwise give them a macro tree of their own, clocked well before the registers. After the
+tree is built, each SRAM clock pin is hung on the nearest leaf net of its own clock. The routed-design repair stage
+then gives each SRAM clock pin a buffer of its own beside the leaf buffer, so that the macro's 25 fF input and its
+long wire do not slow the leaf's registers.
+
+The builder hangs the clock gates on its early macro tree, so a gated register's clock arrives about 60 to 90 ps before
+a free register's. Most registers on the ingress port paths are gated, so this spread alone breaks the port-register
+window (5% of the period, 62.5 ps, around the mean arrival). The routed-design repair stage therefore delays each gated
+branch with clock buffers ahead of its gate, until the gated registers' mean arrival lies within 12 ps of the free
+registers' mean plus 10 ps. The 10 ps keep a few free port registers, which arrive about 60 ps after the mean, inside
+the window.
+
 Resets
 ------
 

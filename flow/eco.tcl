@@ -299,16 +299,6 @@ repair_all 1
 route_changes 1 $before
 report_stage 5_3_eco_routed_1 [expr {[clock seconds] - $stage_start}]
 
-# Run a second round only where the first left misses on the extracted wires
-set slew_misses [sta::max_slew_violation_count]
-if {[sta::worst_slack -max -scene slow] < 0 || [sta::worst_slack -min -scene fast] < 0 || $slew_misses > 0} {
-  puts "eco: second round for $slew_misses slew misses and the slack above"
-  set before [layout_snapshot]
-  global_route -start_incremental
-  repair_all 2
-  route_changes 2 $before
-  report_stage 5_3_eco_routed_2 [expr {[clock seconds] - $stage_start}]
-}
 write_db $build/5_3_eco.odb
 
 # Report the repaired design on its extracted wires

@@ -121,3 +121,23 @@ Every figure rests on the SRAMs' typical-only views and is an estimate.
      - not routed
      - 14,779 um2 of cells, 56.0%
      - this table (same run)
+   * - Detailed route of the final RTL
+     - 346c00a
+     - detailed route, then extraction
+     - -86.5
+     - -3.78
+     - -12.7
+     - none
+     - 0
+     - 14,779 um2 of cells, 56.0%
+     - routed_repair.rst (slack on extracted wires, read at each corner)
+   * - Routed repair of the final RTL
+     - 346c00a, flow of 5ce351d
+     - gated branches delayed, slew, setup and hold repair, before rerouting
+     - -11.9
+     - -0.02
+     - +15.0
+     - none
+     - not yet routed
+     - 15,139 um2 of cells, 56.4%
+     - routed_repair.rst (estimate on mixed wires; the reroute and sign-off had not ended)

@@ -138,6 +138,6 @@ Every figure rests on the SRAMs' typical-only views and is an estimate.
      - -0.02
      - +15.0
      - none
-     - not yet routed
+     - reroute stopped (segmentation fault after 6,315 open nets)
      - 15,139 um2 of cells, 56.4%
-     - routed_repair.rst (estimate on mixed wires; the reroute and sign-off had not ended)
+     - routed_repair.rst (estimate on mixed wires before the failed reroute)

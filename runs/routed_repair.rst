@@ -85,11 +85,17 @@ The lines come from build/qm/reports/stages.rpt and the stage log of this run, f
     eco: 1232 clk port registers, mean 481.0 ps, from 439.5 to 503.2 ps
     5_3_eco_hold_1: 794 s, setup WNS -11.9 ps TNS -18.6 ps (slow), hold WNS 15.0 ps TNS 0.0 ps (fast), cells 15139 um2, utilization 56.4%
 
-What is not done
-----------------
+What failed
+-----------
 
-The detailed route of the changed nets, the extraction after it, the finishing stage and the sign-off run of this
-database had not ended when this record was written, so the repaired design's slack, its clock figures and the
-sign-off verdicts are not known. The stage's setup repair ended at -11.9 ps on its own estimate, so at least that
-miss is expected after extraction. The setup and hold figures in the steps after the clock change are on mixed wires
-(extracted for untouched nets, pin loads only for new and changed ones) and are estimates of the routed result.
+The reroute of the changed nets failed. The detailed router started from the database with the 4,222 wires taken off
+and the incremental global routes of the 7,722 changed nets, reported guides that miss pins on many nets (for example
+``Error: net28159 25 pin not visited #guides = 212``) and 6,315 ``checkConnectivity break`` errors in its first
+iteration, and then stopped with a segmentation fault about 35 minutes in. No repaired, routed database exists, so
+the finishing stage and the sign-off run of this RTL did not run, and ``make signoff`` stops in the routed-repair stage
+as committed. The cause is not traced. The guides that the router read do not cover the pins of nets whose cells the
+repair added or moved, which points at the hand-off of the incremental global routes to the detailed router.
+
+The setup and hold figures in the steps after the clock change are on mixed wires (extracted for untouched nets, pin
+loads only for new and changed ones) and are estimates of a routed result that was never made. The stage's setup
+repair ended at -11.9 ps on that estimate.

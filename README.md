@@ -21,7 +21,7 @@ from the RTL of commit 20bca71, through the flow of commit 9bef89b. The design i
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk | 800 MHz at SS, 0.63 V, 100 C, 5% OCV | WNS -388 ps placed (repair_design only), -84.2 ps after the clock tree and repair, -73.8 ps after repair at global route, -86.5 ps routed and extracted, -11.9 ps after routed repair (estimate, before rerouting); -109 ps at sign-off on the routed 20bca71 | runs/README.rst, runs/routed_repair.rst |
+| clk | 800 MHz at SS, 0.63 V, 100 C, 5% OCV | WNS -388 ps placed (repair_design only), -84.2 ps after the clock tree and repair, -73.8 ps after repair at global route, -86.5 ps routed and extracted, -11.9 ps after routed repair (estimate before a reroute that failed); -109 ps at sign-off on the routed 20bca71 | runs/README.rst, runs/routed_repair.rst |
 | Hold | met at FF | -12.7 ps routed and extracted, +15.0 ps after routed repair (estimate); -5 ps on 4 endpoints at sign-off on the routed 20bca71 | runs/routed_repair.rst, runs/first_full_pass.rst |
 | Port-register window | within 62.5 ps of the mean arrival | 362.4 to 484.9 ps before routed repair (mean of free registers 466.5 ps), 439.5 to 503.2 ps after it (placement of new buffers only, before rerouting) | runs/routed_repair.rst |
 | hclk | 400 MHz, asynchronous | not recorded separately; the worst setup and hold paths at sign-off are on clk | runs/first_full_pass.rst |
@@ -50,8 +50,8 @@ Closed:
 - The four-state check after reset, the unit tests of the small units, and the scan flush with its broken-chain case.
 - The flow through placement on the designed floorplan with scan chains, and its floorplan and scan check.
 - The clock-tree, routing and finishing stages, and one routed, filled design with a GDS (runs/first_full_pass.rst).
-- The final RTL (346c00a) routed in detail with no router violation, and the routed-repair stage (flow/eco.tcl), which
-  times the extracted wires as sign-off does and balances the clock-gated branches (runs/routed_repair.rst).
+- The final RTL (346c00a) routed in detail with no router violation, timed on extracted wires as sign-off does
+  (runs/routed_repair.rst).
 
 ## RTL freeze
 
@@ -60,9 +60,10 @@ The RTL is frozen at commit 346c00a, with `BANKS` = 8. At 52% starting utilizati
 reason from a report, a review or a failing test.
 
 Open (each is in signoff/pending or runs/):
-- Sign-off of the final RTL: its routed repair had not finished rerouting when these figures were taken, so no
-  sign-off verdict of 346c00a exists yet, nor a runs/signoff.csv. The repair's own estimate still misses setup by
-  11.9 ps. The last sign-off run (20bca71) missed setup by 109 ps and hold by 5 ps, had 298 pins over the slew limit,
+- The routed-repair stage (flow/eco.tcl): its clock balance and repairs run, but the detailed reroute of the
+  7,722 changed nets stopped with a segmentation fault after 6,315 open nets, so `make signoff` stops in that stage
+  (runs/routed_repair.rst). No sign-off verdict of 346c00a exists, nor a runs/signoff.csv. The repair's own estimate
+  still missed setup by 11.9 ps. The last sign-off run (20bca71) missed setup by 109 ps and hold by 5 ps, had 298 pins over the slew limit,
   and missed port-register skew (82 ps) and clock slew (84 ps), the faults that the routed repair addresses.
 - The clock gates hang on the tree builder's macro tree, and their branches are balanced only in the routed repair;
   the tree stage itself should drive them from the register tree. The insertion delay (about 470 ps) exceeds the

@@ -22,20 +22,6 @@ proc extract_and_read {spef} {
 extract_and_read $build/5_route.spef
 report_stage 5_3_eco_extracted [expr {[clock seconds] - $stage_start}]
 
-# Each net's pins and each cell's master and place, to find the nets that a repair round touches
-proc layout_snapshot {} {
-  set block [ord::get_db_block]
-  set cells {}
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  set nets {}
-  foreach net [$block getNets] {
-    dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
-  }
-  return [list $cells $nets]
-}
-
 # Register clock pins below a net, through buffers, inverters and clock gates
 proc registers_below {net} {
   set found {}
@@ -127,9 +113,11 @@ proc port_register_spread {clock patterns} {
   puts [format "eco: %d %s port registers, mean %.1f ps, from %.1f to %.1f ps" [llength $pins] $clock $mean $low $high]
 }
 
-# Reroute what changes below, from here on
-set before [layout_snapshot]
-global_route -start_incremental
+# Cells as routed, so that legalization moves only new and resized ones
+set routed_cells {}
+foreach inst [$block getInsts] {
+  dict set routed_cells [$inst getName] [[$inst getMaster] getName]
+}
 
 # Clock gates and the registers that each one clocks
 set gates {}
@@ -215,73 +203,6 @@ foreach inst [$block getInsts] {
 }
 report_stage 5_3_eco_clock [expr {[clock seconds] - $stage_start}]
 
-# Legalize the new and resized cells, take the wires off the nets they touch, and route those again
-proc route_changes {round before} {
-  global build reports detailed_route_end_iteration
-  set block [ord::get_db_block]
-  lassign $before cells nets
-
-  # Lock every other cell while legalizing
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells $name] && [$inst getPlacementStatus] eq "PLACED" && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_connect
-
-  # Find nets that are new, whose pins changed, or whose cells changed or moved
-  lassign [layout_snapshot] cells_after nets_after
-  set dirty {}
-  dict for {name pins} $nets_after {
-    if {![dict exists $nets $name] || [dict get $nets $name] ne $pins} {
-      dict set dirty $name 1
-    }
-  }
-  dict for {name cell} $cells_after {
-    if {![dict exists $cells $name] || [dict get $cells $name] ne $cell} {
-      foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL"} {
-          dict set dirty [$net getName] 1
-        }
-      }
-    }
-  }
-
-  # Take their wires off
-  set unwired 0
-  foreach name [dict keys $dirty] {
-    set net [$block findNet $name]
-    if {[$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr unwired
-    }
-  }
-  puts "eco: round $round, [dict size $dirty] nets changed, $unwired wires taken off"
-  global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion_$round.rpt
-
-  # Route them in detail
-  detailed_route \
-    -output_drc $reports/5_3_eco_drc_$round.rpt \
-    -droute_end_iter $detailed_route_end_iteration \
-    -drc_report_iter_step 10 \
-    -verbose 1
-  check_antennas -report_file $reports/5_3_eco_antennas_$round.rpt
-  extract_and_read $build/5_3_eco.spef
-}
-
 # Repair slew and capacitance on the extracted wires, then setup at the slow corner and hold at the fast one
 # Nets that a repair changes lose their extracted wires until the next extraction, hence the margins
 set eco_setup_margin 15
@@ -296,14 +217,29 @@ proc repair_all {round} {
   report_stage 5_3_eco_hold_$round [expr {[clock seconds] - $stage_start}]
 }
 repair_all 1
-route_changes 1 $before
-report_stage 5_3_eco_routed_1 [expr {[clock seconds] - $stage_start}]
 
-write_db $build/5_3_eco.odb
+# Legalize new and resized cells with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed_cells $name] && [$inst getPlacementStatus] eq "PLACED" && [dict get $routed_cells $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+puts "eco: [llength $locked] cells held in place"
 
-# Report the repaired design on its extracted wires
+write_db $build/5_3_eco_repair.odb
+
+# Report the repaired design; changed nets carry pin loads only
 port_register_spread clk {in_* crd_* vd_* eg_*}
-report_checks -path_delay max -group_path_count 10 -scenes slow -format full_clock_expanded > $reports/5_3_eco_timing.rpt
-report_checks -path_delay min -group_path_count 10 -scenes fast -format full_clock_expanded >> $reports/5_3_eco_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/5_3_eco_timing.rpt
-report_stage 5_3_eco [expr {[clock seconds] - $stage_start}]
+report_checks -path_delay max -group_path_count 10 -scenes slow -format full_clock_expanded > $reports/5_3_eco_repair_timing.rpt
+report_checks -path_delay min -group_path_count 10 -scenes fast -format full_clock_expanded >> $reports/5_3_eco_repair_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/5_3_eco_repair_timing.rpt
+report_stage 5_3_eco_repair [expr {[clock seconds] - $stage_start}]

@@ -20,8 +20,9 @@ QM_SDC := flow/queue_manager.sdc
 QM_OPENROAD = QT_QPA_PLATFORM=offscreen FLOW_THREADS=$(STAGE_THREADS) openroad -exit -no_init -no_splash -threads $(STAGE_THREADS) -log $(QM_BUILD)/logs/$(basename $(@F)).log
 
 # Pin each stage's thread count, since a stage repeats exactly only at a fixed count
+# Private, or the stages that a later stage needs would inherit its count
 STAGE_THREADS := 4
-$(QM_BUILD)/4_cts.odb $(QM_BUILD)/5_2_global_repair.odb $(QM_BUILD)/5_route.odb $(QM_BUILD)/5_3_eco.odb $(QM_BUILD)/final.odb $(QM_BUILD)/final.gds: STAGE_THREADS := 6
+$(QM_BUILD)/4_cts.odb $(QM_BUILD)/5_2_global_repair.odb $(QM_BUILD)/5_route.odb $(QM_BUILD)/5_3_eco_repair.odb $(QM_BUILD)/5_3_eco.odb $(QM_BUILD)/final.odb $(QM_BUILD)/final.gds: private STAGE_THREADS := 6
 
 # Track content, not time: a stage runs again only when one of its inputs changed
 qm_hash = $(addprefix $(QM_BUILD)/hash/,$(addsuffix .sha256,$(1)))
@@ -69,9 +70,12 @@ $(QM_BUILD)/5_2_global_repair.odb: $(call qm_hash,$(QM_BUILD)/4_cts.odb $(QM_SET
 $(QM_BUILD)/5_route.odb: $(call qm_hash,$(QM_BUILD)/5_2_global_repair.odb $(QM_SETUP) $(QM_SDC) flow/detail_route.tcl)
 	$(QM_OPENROAD) flow/detail_route.tcl
 
-# Repair the routed design on its extracted wires and route the changes
-$(QM_BUILD)/5_3_eco.odb: $(call qm_hash,$(QM_BUILD)/5_route.odb $(QM_SETUP) $(QM_SDC) flow/eco.tcl)
+# Repair the routed design on its extracted wires, then route it again
+$(QM_BUILD)/5_3_eco_repair.odb: $(call qm_hash,$(QM_BUILD)/5_route.odb $(QM_SETUP) $(QM_SDC) flow/eco.tcl)
 	$(QM_OPENROAD) flow/eco.tcl
+
+$(QM_BUILD)/5_3_eco.odb: $(call qm_hash,$(QM_BUILD)/5_3_eco_repair.odb $(QM_SETUP) $(QM_SDC) flow/eco_route.tcl)
+	$(QM_OPENROAD) flow/eco_route.tcl
 
 # The final database, DEF, parasitics and GDS come from one stage
 $(QM_BUILD)/final.odb $(QM_BUILD)/final.gds &: $(call qm_hash,$(QM_BUILD)/5_3_eco.odb $(QM_SETUP) $(QM_SDC) flow/finish.tcl)

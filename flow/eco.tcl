@@ -1,26 +1,18 @@
-# Routed design repair
+# Clock balance and repair before detailed routing
 source flow/setup.tcl
 read_libraries {slow fast}
-read_db $build/5_route.odb
+read_db $build/5_2_global_repair.odb
 set ::clock_tree_built 1
 setup_timing
+set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-[lindex $signal_layers end] -clock $min_clock_layer-[lindex $signal_layers end]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set stage_start [clock seconds]
 
-# Extract the routed wires and read them at each corner, as sign-off does
-proc extract_and_read {spef} {
-  global platform_dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-extract_and_read $build/5_route.spef
-report_stage 5_3_eco_extracted [expr {[clock seconds] - $stage_start}]
+# Placement estimate, which every edit below keeps current
+estimate_parasitics -placement
+report_stage 5_3_eco_estimate [expr {[clock seconds] - $stage_start}]
 
 # Register clock pins below a net, through buffers, inverters and clock gates
 proc registers_below {net} {
@@ -113,10 +105,10 @@ proc port_register_spread {clock patterns} {
   puts [format "eco: %d %s port registers, mean %.1f ps, from %.1f to %.1f ps" [llength $pins] $clock $mean $low $high]
 }
 
-# Cells as routed, so that legalization moves only new and resized ones
-set routed_cells {}
+# Cells as placed, so that legalization moves only new and resized ones
+set placed_cells {}
 foreach inst [$block getInsts] {
-  dict set routed_cells [$inst getName] [[$inst getMaster] getName]
+  dict set placed_cells [$inst getName] [[$inst getMaster] getName]
 }
 
 # Clock gates and the registers that each one clocks
@@ -203,8 +195,8 @@ foreach inst [$block getInsts] {
 }
 report_stage 5_3_eco_clock [expr {[clock seconds] - $stage_start}]
 
-# Repair slew and capacitance on the extracted wires, then setup at the slow corner and hold at the fast one
-# Nets that a repair changes lose their extracted wires until the next extraction, hence the margins
+# Repair slew and capacitance, then setup at the slow corner and hold at the fast one
+# Margins cover extraction, 13 ps (setup) and 12 ps (hold) worse than the global-route estimate before
 set eco_setup_margin 15
 set eco_hold_margin 15
 proc repair_all {round} {
@@ -222,7 +214,7 @@ repair_all 1
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $routed_cells $name] && [$inst getPlacementStatus] eq "PLACED" && [dict get $routed_cells $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $placed_cells $name] && [$inst getPlacementStatus] eq "PLACED" && [dict get $placed_cells $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -237,7 +229,7 @@ puts "eco: [llength $locked] cells held in place"
 
 write_db $build/5_3_eco_repair.odb
 
-# Report the repaired design; changed nets carry pin loads only
+# Report the repaired design on the placement estimate
 port_register_spread clk {in_* crd_* vd_* eg_*}
 report_checks -path_delay max -group_path_count 10 -scenes slow -format full_clock_expanded > $reports/5_3_eco_repair_timing.rpt
 report_checks -path_delay min -group_path_count 10 -scenes fast -format full_clock_expanded >> $reports/5_3_eco_repair_timing.rpt

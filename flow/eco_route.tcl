@@ -1,4 +1,4 @@
-# Routed design reroute
+# Global and detailed routing
 source flow/setup.tcl
 read_libraries {slow fast}
 read_db $build/5_3_eco_repair.odb
@@ -8,21 +8,7 @@ set_routing_layers -signal $min_routing_layer-[lindex $signal_layers end] -clock
 set block [ord::get_db_block]
 set stage_start [clock seconds]
 
-# Take every signal wire off; an incremental route of the repaired nets left the detailed router guides that miss pins
-set unwired 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr unwired
-  }
-}
-puts "eco: $unwired wires taken off"
-
-# Route again, globally then in detail, as the route stages do
+# Route globally, then in detail
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

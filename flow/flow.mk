@@ -22,7 +22,9 @@ QM_OPENROAD = QT_QPA_PLATFORM=offscreen FLOW_THREADS=$(STAGE_THREADS) openroad -
 # Pin each stage's thread count, since a stage repeats exactly only at a fixed count
 # Private, or the stages that a later stage needs would inherit its count
 STAGE_THREADS := 4
-$(QM_BUILD)/4_cts.odb $(QM_BUILD)/5_2_global_repair.odb $(QM_BUILD)/5_route.odb $(QM_BUILD)/5_3_eco_repair.odb $(QM_BUILD)/5_3_eco.odb $(QM_BUILD)/final.odb $(QM_BUILD)/final.gds: private STAGE_THREADS := 6
+$(QM_BUILD)/4_cts.odb $(QM_BUILD)/5_2_global_repair.odb $(QM_BUILD)/5_3_eco_repair.odb $(QM_BUILD)/final.odb $(QM_BUILD)/final.gds: private STAGE_THREADS := 6
+# Eight for detailed routing, the longest stage, which then needs about 30 GB
+$(QM_BUILD)/5_3_eco.odb: private STAGE_THREADS := 8
 
 # Track content, not time: a stage runs again only when one of its inputs changed
 qm_hash = $(addprefix $(QM_BUILD)/hash/,$(addsuffix .sha256,$(1)))
@@ -42,8 +44,8 @@ floorplan: $(QM_BUILD)/2_2_power.odb
 place: $(QM_BUILD)/3_place.odb
 cts: $(QM_BUILD)/4_cts.odb
 global_route: $(QM_BUILD)/5_2_global_repair.odb
-route: $(QM_BUILD)/5_route.odb
-eco: $(QM_BUILD)/5_3_eco.odb
+eco: $(QM_BUILD)/5_3_eco_repair.odb
+route: $(QM_BUILD)/5_3_eco.odb
 finish: $(QM_BUILD)/final.gds
 
 # Run Yosys on one thread: its parallel passes once aborted a clean CI run with heap corruption
@@ -67,11 +69,8 @@ $(QM_BUILD)/4_cts.odb: $(call qm_hash,$(QM_BUILD)/3_place.odb $(QM_SETUP) $(QM_S
 $(QM_BUILD)/5_2_global_repair.odb: $(call qm_hash,$(QM_BUILD)/4_cts.odb $(QM_SETUP) $(QM_SDC) flow/route.tcl)
 	$(QM_OPENROAD) flow/route.tcl
 
-$(QM_BUILD)/5_route.odb: $(call qm_hash,$(QM_BUILD)/5_2_global_repair.odb $(QM_SETUP) $(QM_SDC) flow/detail_route.tcl)
-	$(QM_OPENROAD) flow/detail_route.tcl
-
-# Repair the routed design on its extracted wires, then route it again
-$(QM_BUILD)/5_3_eco_repair.odb: $(call qm_hash,$(QM_BUILD)/5_route.odb $(QM_SETUP) $(QM_SDC) flow/eco.tcl)
+# Balance the clock branches and repair again, then route globally and in detail
+$(QM_BUILD)/5_3_eco_repair.odb: $(call qm_hash,$(QM_BUILD)/5_2_global_repair.odb $(QM_SETUP) $(QM_SDC) flow/eco.tcl)
 	$(QM_OPENROAD) flow/eco.tcl
 
 $(QM_BUILD)/5_3_eco.odb: $(call qm_hash,$(QM_BUILD)/5_3_eco_repair.odb $(QM_SETUP) $(QM_SDC) flow/eco_route.tcl)

@@ -84,7 +84,7 @@ Verilog, Rumur (for `make model`) and the ASAP7 kit under `$FLOW_HOME/platforms/
 |---|---|
 | `make ci` | the test command: lock, design, testbench, coverage and mutant checks, unit tests, the four-state check and its bad input, the flow through placement, the floorplan and scan check with its bad inputs, and the early constraint check |
 | `make model` | runs the two Murphi models (about three minutes) |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make global_route`, `make route`, `make eco`, `make finish` | the flow stages, each restarting from the stage whose inputs changed; `eco` is the routed repair on extracted wires |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make global_route`, `make eco`, `make route`, `make finish` | the flow stages, each restarting from the stage whose inputs changed; `eco` balances the gated clock branches and repairs again before detailed routing, and `route` routes globally and in detail |
 | `make signoff` | builds to the GDS, runs every check of `signoff run signoff/queue_manager.toml`, then the floorplan check and the clock report; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make scan_flush`, `make scan_flush_case` | shifts a pattern through every scan chain of a database (`SCAN_DB`), and shows the flush failing on a broken chain |
 | `make bench` | `signoff run signoff/queue_manager.toml --only lock,design,bench,coverage,mutants` |

@@ -22,7 +22,7 @@ QM_OPENROAD = QT_QPA_PLATFORM=offscreen FLOW_THREADS=$(STAGE_THREADS) openroad -
 # Pin each stage's thread count, since a stage repeats exactly only at a fixed count
 # Private, or the stages that a later stage needs would inherit its count
 STAGE_THREADS := 4
-$(QM_BUILD)/4_cts.odb $(QM_BUILD)/5_2_global_repair.odb $(QM_BUILD)/5_3_eco_repair.odb $(QM_BUILD)/final.odb $(QM_BUILD)/final.gds: private STAGE_THREADS := 6
+$(QM_BUILD)/4_cts.odb $(QM_BUILD)/5_2_global_repair.odb $(QM_BUILD)/5_3_eco_repair.odb $(QM_BUILD)/5_4_eco_routed.odb $(QM_BUILD)/final.odb $(QM_BUILD)/final.gds: private STAGE_THREADS := 6
 # Eight for detailed routing, the longest stage, which then needs about 30 GB
 $(QM_BUILD)/5_3_eco.odb: private STAGE_THREADS := 8
 
@@ -33,7 +33,7 @@ $(QM_BUILD)/hash/%.sha256: % qm_force
 	@mkdir -p $(@D)
 	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
 
-.PHONY: qm_force synth floorplan place cts global_route route eco finish signoff clock_report clock_report_case qm_design check_floorplan check_floorplan_cases
+.PHONY: qm_force synth floorplan place cts global_route route eco eco_routed finish signoff clock_report clock_report_case qm_design check_floorplan check_floorplan_cases
 qm_force:
 
 qm_design:
@@ -46,6 +46,7 @@ cts: $(QM_BUILD)/4_cts.odb
 global_route: $(QM_BUILD)/5_2_global_repair.odb
 eco: $(QM_BUILD)/5_3_eco_repair.odb
 route: $(QM_BUILD)/5_3_eco.odb
+eco_routed: $(QM_BUILD)/5_4_eco_routed.odb
 finish: $(QM_BUILD)/final.gds
 
 # Run Yosys on one thread: its parallel passes once aborted a clean CI run with heap corruption
@@ -75,6 +76,10 @@ $(QM_BUILD)/5_3_eco_repair.odb: $(call qm_hash,$(QM_BUILD)/5_2_global_repair.odb
 
 $(QM_BUILD)/5_3_eco.odb: $(call qm_hash,$(QM_BUILD)/5_3_eco_repair.odb $(QM_SETUP) $(QM_SDC) flow/eco_route.tcl)
 	$(QM_OPENROAD) flow/eco_route.tcl
+
+# Repair on the routed design's extracted wires and route the changed nets; not yet in the sign-off chain
+$(QM_BUILD)/5_4_eco_routed.odb: $(call qm_hash,$(QM_BUILD)/5_3_eco.odb $(QM_SETUP) $(QM_SDC) flow/eco_routed.tcl)
+	$(QM_OPENROAD) flow/eco_routed.tcl
 
 # The final database, DEF, parasitics and GDS come from one stage
 $(QM_BUILD)/final.odb $(QM_BUILD)/final.gds &: $(call qm_hash,$(QM_BUILD)/5_3_eco.odb $(QM_SETUP) $(QM_SDC) flow/finish.tcl)

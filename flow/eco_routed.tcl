@@ -1,0 +1,84 @@
+# Routed design repair
+source flow/setup.tcl
+read_libraries {slow fast}
+read_db $build/5_3_eco.odb
+set ::clock_tree_built 1
+setup_timing
+set_routing_layers -signal $min_routing_layer-[lindex $signal_layers end] -clock $min_clock_layer-[lindex $signal_layers end]
+set block [ord::get_db_block]
+set stage_start [clock seconds]
+
+# Extracted wires at each corner, as sign-off reads them
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_3_eco.spef
+}
+report_stage 5_4_extracted [expr {[clock seconds] - $stage_start}]
+
+# Cells as routed
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+# Repair slew, setup and hold inside an incremental global route
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_design
+report_stage 5_4_design [expr {[clock seconds] - $stage_start}]
+repair_timing -setup -setup_margin 10 -repair_tns $repair_tns_percent -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
+report_stage 5_4_setup [expr {[clock seconds] - $stage_start}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
+report_stage 5_4_hold [expr {[clock seconds] - $stage_start}]
+
+# Legalize new and resized cells with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+# Take the wires off every net whose pins changed or moved
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+set unwired 0
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+puts "eco_routed: [dict size $changed] changed nets, $unwired wires taken off"
+global_route -end_incremental
+puts "eco_routed: incremental global route at [expr {[clock seconds] - $stage_start}] s"
+global_connect
+
+# Route the changed nets in detail, then extract
+detailed_route -output_drc $reports/5_4_drc.rpt -droute_end_iter $detailed_route_end_iteration -drc_report_iter_step 10 -verbose 1
+puts "eco_routed: detailed route at [expr {[clock seconds] - $stage_start}] s"
+write_db $build/5_4_eco_routed.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/5_4_eco_routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_4_eco_routed.spef
+}
+report_stage 5_4_eco_routed [expr {[clock seconds] - $stage_start}]

@@ -141,3 +141,33 @@ Every figure rests on the SRAMs' typical-only views and is an estimate.
      - reroute stopped (segmentation fault after 6,315 open nets)
      - 15,139 um2 of cells, 56.4%
      - routed_repair.rst (estimate on mixed wires before the failed reroute)
+   * - Pre-route balance and repair
+     - 346c00a, flow of 19e23bf
+     - gated branches delayed, setup and hold repair on the placement estimate
+     - -40.7
+     - -0.12
+     - +15.0
+     - none
+     - not routed
+     - 15,168 um2 of cells, 56.4%
+     - final_signoff.rst
+   * - Sign-off run of the final RTL
+     - 346c00a, flow of 19e23bf
+     - routed, filled, GDS, sign-off
+     - -95.9
+     - -8.03
+     - -9.9
+     - none
+     - 0
+     - 15,168 um2 of cells, 56.4%
+     - final_signoff.rst (make signoff from an empty build folder)
+   * - Routed repair trial
+     - 346c00a, flow of 219b176
+     - setup and hold repair on extracted wires, before the reroute of the changed nets
+     - -11.9
+     - -0.02
+     - +10.0
+     - none
+     - reroute stopped by the kernel at 32 GB, beside the sign-off run
+     - 15,191 um2 of cells, 56.5%
+     - this table (flow/eco_routed.tcl on the database of the sign-off run; mixed wires, an estimate)

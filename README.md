@@ -6,37 +6,38 @@ block by strict class priority, one cell per cycle each way. A drop verdict from
 whatever of the named flow is still queued, and the freed cells return to the classifier as credits. The block is
 built in ASAP7 at 800 MHz, with an AHB-Lite port at 400 MHz for configuration and counters.
 
-<img src="runs/first_full_pass.png" width="240" alt="Routed queue manager">
+<img src="runs/final_signoff.png" width="240" alt="Routed queue manager">
 
-The picture is the first routed and filled layout (runs/first_full_pass.rst, RTL of commit 20bca71): data macros
-in the four corners, the flow-table and descriptor macros upright in the middle band, the link macros beside the
-dequeue, ingress on the west edge and egress on the east edge.
+The picture is the routed and filled layout of the sign-off run of the final RTL (runs/final_signoff.rst, RTL of
+commit 346c00a, flow of commit 19e23bf): data macros in the four corners and beside the middle band, the flow-table
+and descriptor macros upright in the middle band, ingress on the west edge and egress on the east edge.
 
 ## Targets and results
 
-Each figure names its run and the commit of its RTL. The testbench, coverage and mutant figures come from the bench
-of commit 130d49f on the RTL of commit 346c00a, and the synthesis, placement, clock-tree, global-route, detailed-route
-and routed-repair figures from that RTL (runs/routed_repair.rst, flow of commit 5ce351d). The sign-off figures come
-from the RTL of commit 20bca71, through the flow of commit 9bef89b. The design is not signed off.
+Each figure names its run. Unless the row says otherwise, the figures come from one `make signoff
+SIGNOFF_FLAGS=--record` run from an empty build folder, on the RTL of commit 346c00a through the flow of commit
+19e23bf (runs/final_signoff.rst, runs/signoff.csv). The design is not signed off: the run ends in SIGNOFF FAIL on slack, clocks and electrical, and each
+of those misses now stands in signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk | 800 MHz at SS, 0.63 V, 100 C, 5% OCV | WNS -388 ps placed (repair_design only), -84.2 ps after the clock tree and repair, -73.8 ps after repair at global route, -86.5 ps routed and extracted, -11.9 ps after routed repair (estimate before a reroute that failed); -109 ps at sign-off on the routed 20bca71 | runs/README.rst, runs/routed_repair.rst |
-| Hold | met at FF | -12.7 ps routed and extracted, +15.0 ps after routed repair (estimate); -5 ps on 4 endpoints at sign-off on the routed 20bca71 | runs/routed_repair.rst, runs/first_full_pass.rst |
-| Port-register window | within 62.5 ps of the mean arrival | 362.4 to 484.9 ps before routed repair (mean of free registers 466.5 ps), 439.5 to 503.2 ps after it (placement of new buffers only, before rerouting) | runs/routed_repair.rst |
-| hclk | 400 MHz, asynchronous | not recorded separately; the worst setup and hold paths at sign-off are on clk | runs/first_full_pass.rst |
-| Ingress rate | 1 cell per cycle, uncontended | 1.0000 | testbench workload run |
-| Egress rate | 1 cell per cycle, uncontended | 1.0000 | testbench workload run |
-| Walk | 1 hop every 2 cycles | 2.0 cycles per hop | testbench workload run |
-| Verdict effect | within 4 cycles | 2 cycles | testbench workload run |
-| Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage check |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | sign-off mutants check |
-| Outline | 1.5 times as tall as wide, 52% | 247.968 x 371.520 um die, 55% placed | CI placement, runs/README.rst |
-| Instances | about 50,000 plus 19 macros | 99,683 cells after synthesis, with 19 macros | CI placement |
-| SLVT share | at most 25% | 9.7% after synthesis | CI placement |
-| Signal layers | M1 to M7, grid on M8 and M9 | routed on M2 to M7 without overflow; grid check passes | runs/first_full_pass.rst |
-| Static IR drop | within 3% per rail | not measured: the check needs a passing workload run on the netlist | runs/first_full_pass.rst |
-| Scan | full scan, chains per clock | 8 chains (7 on clk, 1 on hclk) flush on the routed netlist | runs/first_full_pass.rst |
+| clk | 800 MHz at SS, 0.63 V, 100 C, 5% OCV | WNS -388 ps placed (repair_design only), -84.2 ps after the clock tree and repair, -73.8 ps after repair at global route, -40.7 ps after the clock balance and repair (placement estimate), -95.9 ps at sign-off on 422 endpoints | runs/final_signoff.rst |
+| Hold | met at every corner | -18.6 ps at SS, -10.0 ps at TT, -11.5 ps at FF at sign-off, on 15 to 29 endpoints | runs/final_signoff.rst |
+| Port-register window | within 62.5 ps of the mean arrival | met at sign-off (clocks check); 439.7 to 543.6 ps after the clock balance on the placement estimate | runs/final_signoff.rst |
+| Clock slew | at most 60 ps at TT | 150.8 ps on 4 of 16,953 clock pins | runs/final_signoff.rst |
+| Signal slew | at most 0.32 ns | 1,138 pins over at SS, worst 0.468 ns | runs/final_signoff.rst |
+| Ingress rate | 1 cell per cycle, uncontended | 1.0000 | sign-off bench of this run |
+| Egress rate | 1 cell per cycle, uncontended | 1.0000 | sign-off bench of this run |
+| Walk | 1 hop every 2 cycles | 2.0 cycles per hop | sign-off bench of this run |
+| Verdict effect | within 4 cycles | 2 cycles | sign-off bench of this run |
+| Coverage | 90% of lines and branches | passes; 1 of 567 points left out with its reason | sign-off coverage check of this run |
+| Mutants | 26 of 30, and 14 of 20 in control logic | passes | sign-off mutants check of this run |
+| Outline | 1.5 times as tall as wide, 52% | 247.968 x 371.520 um die, 56.4% after the last repair | runs/final_signoff.rst |
+| Instances | about 50,000 plus 19 macros | 99,683 cells after synthesis by the synthesis report, 99,664 by sign-off, with 19 macros | this run |
+| SLVT share | at most 25% | 2.9% of the routed cells (3,361 of 115,000) | clock report of this run |
+| Signal layers | M1 to M7, grid on M8 and M9 | routed on M2 to M7 without overflow and with no router violation; grid check passes | runs/final_signoff.rst |
+| Power and static IR drop | within 3% per rail | 127.2 mW at TT on the workload run; static drop 1.80% on VDD and 1.67% on VSS (estimates) | sign-off power and ir checks of this run |
+| Scan | full scan, chains per clock | 8 chains flush on the routed netlist (`make scan_flush SCAN_DB=build/qm/final.odb`) | same build |
 
 Timing figures rest on the SRAMs' typical-only views, derated by 10%, and are estimates.
 
@@ -45,13 +46,11 @@ Timing figures rest on the SRAMs' typical-only views, derated by 10%, and are es
 Closed:
 - The specification, the interface and the review table (doc/), in line with the RTL of commit 346c00a.
 - Two Murphi models of the purge protocol pass (`make model`, model/README.rst).
-- The whole RTL at full size with `BANKS` = 8 (8 data, 8 link and 3 table macros). All eleven testbench runs pass,
-  coverage reaches 100% of lines and branches, and coverage and mutants run in CI.
+- The whole RTL at full size with `BANKS` = 8 (8 data, 8 link and 3 table macros). All testbench runs pass,
+  coverage reaches its bars, and coverage and mutants run in CI.
 - The four-state check after reset, the unit tests of the small units, and the scan flush with its broken-chain case.
-- The flow through placement on the designed floorplan with scan chains, and its floorplan and scan check.
-- The clock-tree, routing and finishing stages, and one routed, filled design with a GDS (runs/first_full_pass.rst).
-- The final RTL (346c00a) routed in detail with no router violation, timed on extracted wires as sign-off does
-  (runs/routed_repair.rst).
+- The flow from synthesis to a routed, filled design and its GDS, in one `make signoff` from an empty build folder,
+  and a complete sign-off run of that design with every check's verdict (runs/final_signoff.rst).
 
 ## RTL freeze
 
@@ -60,20 +59,20 @@ The RTL is frozen at commit 346c00a, with `BANKS` = 8. At 52% starting utilizati
 reason from a report, a review or a failing test.
 
 Open (each is in signoff/pending or runs/):
-- The routed-repair stage (flow/eco.tcl): its clock balance and repairs run, but the detailed reroute of the
-  7,722 changed nets stopped with a segmentation fault after 6,315 open nets, so `make signoff` stops in that stage
-  (runs/routed_repair.rst). No sign-off verdict of 346c00a exists, nor a runs/signoff.csv. The repair's own estimate
-  still missed setup by 11.9 ps. The last sign-off run (20bca71) missed setup by 109 ps and hold by 5 ps, had 298 pins over the slew limit,
-  and missed port-register skew (82 ps) and clock slew (84 ps), the faults that the routed repair addresses.
-- The clock gates hang on the tree builder's macro tree, and their branches are balanced only in the routed repair;
-  the tree stage itself should drive them from the register tree. The insertion delay (about 470 ps) exceeds the
-  project's own target of 30% of the period, because the builder put about 120 ps of delay buffers at the root in the first full pass.
-- The class choice needs 4,096 per-flow and 2,048 per-cell flags, and the design is now about 100,000 cells against
+- Setup misses by 95.9 ps and hold by 18.6 ps at sign-off, and 1,138 pins exceed the slew limit. The repair before
+  routing closes against the placement estimate, and the extracted wires came out 55 ps worse. The routed repair
+  (`make eco_routed`, flow/eco_routed.tcl) brought the extracted design to -11.9 ps setup and +10.0 ps hold before
+  its reroute, an estimate on mixed wires; its reroute has not run to the end, so it is not yet in the sign-off chain.
+- `eg_ready`, an input with 812 ps of external delay, reaches the enables of two clock gates through one gate, and
+  setup repair stops there at -40.7 ps even on the estimate. Closing it needs a port budget or an RTL change.
+- The clock gates hang on the tree builder's macro tree, and flow/eco.tcl balances their branches with 92 buffers;
+  the tree stage itself should drive them from the register tree. The insertion delay (about 500 ps) exceeds the
+  project's own target of 30% of the period, since the builder puts about 100 ps of delay buffers at the root.
+- Four clock pins in the enqueue exceed the 60 ps clock slew at TT; the cause is not traced. The project's clock
+  report finds 199 ps of skew over all clk registers at SS (438.9 to 638.0 ps) against 62.5 ps; sign-off holds only the
+  port registers, which pass.
+- The class choice needs 4,096 per-flow and 2,048 per-cell flags, and the design is about 100,000 cells against
   the estimate of 50,000 (doc/specification.rst, runs/queued_flow_placements.rst).
-- A complete `make signoff` from a clean checkout of the current commit, and the record of sign-off figures
-  (`make signoff SIGNOFF_FLAGS=--record`). Power and IR drop were measured only on a trial of the older layout with
-  another bench run (random, seed 1) as the activity: 112.6 mW (an estimate, the SRAMs' power resting on their
-  stated figures) and 2.02% drop on VDD, against 3%.
 
 ## Using the repository
 
@@ -89,7 +88,9 @@ Verilog, Rumur (for `make model`) and the ASAP7 kit under `$FLOW_HOME/platforms/
 | `make scan_flush`, `make scan_flush_case` | shifts a pattern through every scan chain of a database (`SCAN_DB`), and shows the flush failing on a broken chain |
 | `make bench` | `signoff run signoff/queue_manager.toml --only lock,design,bench,coverage,mutants` |
 
-`make ci` took 46 minutes from a clean clone of commit 130d49f (mutants 12 of them). Detailed routing of the final RTL took
-129 minutes and about 27 GB at six threads. Each stage runs at a fixed thread count (four through placement, six after),
-because a stage repeats exactly only at a fixed count.
+`make ci` took 46 minutes from a clean clone of commit 130d49f (mutants 12 of them). `make signoff` took about 5.5
+hours from an empty build folder: 120 minutes of detailed routing at a 32 GB peak, and 101 minutes of checks. Each stage
+runs at a fixed thread count (four through placement, eight for detailed routing, six for the rest), because a stage
+repeats exactly only at a fixed count. Run no other detailed route or sign-off run beside a detailed route on a 48 GB
+machine.
 Make `build/` a link to a folder outside the checkout if you want results kept between checkouts.

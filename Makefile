@@ -3,7 +3,7 @@ SHELL := /bin/bash
 CONFIG := signoff/queue_manager.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all model unit xcheck xcheck-case bench early ci
+.PHONY: all model unit xcheck xcheck-case assert assert-case bench early ci
 
 all: place
 
@@ -36,6 +36,16 @@ xcheck-case:
 	  echo "xcheck-case: FAIL, run_xcheck passed on tests/cases/xcheck_unreset_output.v"; exit 1; \
 	else echo "xcheck-case: run_xcheck fails on tests/cases/xcheck_unreset_output.v, as it should"; fi
 
+# Random and cases runs with the RTL's assertions
+assert:
+	bash tests/assert/run.sh --build $(QM_BUILD)/assert
+
+# The assertion runs must fail on an RTL file with a broken assertion
+assert-case: | assert
+	@if bash tests/assert/run.sh --build $(QM_BUILD)/assert_case --replace rtl/class_queues.sv=tests/cases/assert_broken_class_queues.sv >$(QM_BUILD)/assert_case.log 2>&1; then \
+	  echo "assert-case: FAIL, the assertion runs passed with tests/cases/assert_broken_class_queues.sv"; exit 1; \
+	else grep "ASSERT FAIL" $(QM_BUILD)/assert_case.log; echo "assert-case: the assertion runs fail on tests/cases/assert_broken_class_queues.sv, as they should"; fi
+
 # Continuous integration
-ci: bench unit xcheck xcheck-case place check_floorplan check_floorplan_cases early
-	@echo "ci: 8 passed, 0 failed"
+ci: bench unit xcheck xcheck-case assert assert-case place check_floorplan check_floorplan_cases early
+	@echo "ci: 10 passed, 0 failed"

@@ -68,7 +68,8 @@
       "+test=random +seed=3",
       "+test=buffer",
       "+test=registers",
-      "+test=resets +verilator+rand+reset+2",
+      "+test=resets +seed=9 +verilator+rand+reset+2",
+      "+test=resets +seed=10 +verilator+rand+reset+2",
       "+test=crossing",
       "+test=review_a",
       "+test=review_b",

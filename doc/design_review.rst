@@ -179,3 +179,35 @@ Protocol models
      - The reclaim-pending flags of finding 3. The models pass with an earlier form of this fix, in which the reclaim
        frees the head, and do not model the flags.
      - ``review_a`` (finding 3), ``cases`` (case 3)
+
+Timing changes at closure
+=========================
+
+Two RTL changes were made for timing after the first complete sign-off run. Each was worked through the cases below
+before it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 33 24
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - C. A packet enters the record while a packet of another group leaves it. The one-hot group copy must change
+       in the same cycle as the record's flow, or the leaving packet's group word is read with the new group.
+     - high
+     - The copy is loaded by the record's own load (``first_write``) from the same source, and reset with it, so
+       it changes in exactly the record's cycles. The assertion ``group_select_matches`` checks it after each load.
+     - every bench run with assertions, ``random`` (seeds 1 to 3), ``cases``
+   * - D. The egress gate closes while a cell waits for ``eg_ready`` and the sink takes it. The places must still
+       shift.
+     - high
+     - The gate is open whenever a place is full (``eg_valid``) or a cell arrives, and every change of a place
+       needs one of the two. ``eg_ready`` only steers the hold multiplexers.
+     - ``workload``, ``buffer``, ``random`` (seeds 1 to 3)
+   * - E. The places hold their data while empty instead of loading whatever arrives, so the egress data differ
+       from before while ``eg_valid`` is low.
+     - low
+     - The Queue Manager Interface gives the egress fields no meaning while ``eg_valid`` is low.
+     - reference model of every run

@@ -76,6 +76,9 @@ Parameters and sizes
      - 4
    * - Packet length
      - 1 to MAX_CELLS cells (reset value 288 cells, 9,216 bytes, and at most 1,024)
+   * - Size
+     - about 100,000 cells and 19 macros at 8 banks, corrected from the first estimate of 50,000 once the queued
+       and newest flags were added (see `Queued-flow flags`_)
 
 .. list-table:: Memories
    :header-rows: 1
@@ -248,6 +251,11 @@ fall in one cycle, the set wins, because the queued packet is the flow's newest.
 The enqueue reads the flag to choose a packet's class (see `Queuing order and class choice`_). A single 4096:1 read
 does not fit in the cycle, so the group of 64 flags of a packet's flow is registered when the packet leaves the
 packet record, kept up to date with later sets and clears, and the descriptor stage picks the packet's flag from it.
+The group is selected by a one-hot register of 64 flops beside the flags, loaded when a packet enters the record and
+equal to the decoded group of the record's flow. Decoded from the record's own flow index, the select reached the
+4,096 multiplexer inputs through five buffer stages and set the slowest path of the block (-95.9 ps at SS at
+sign-off, ``u_enqueue.record[96]`` to ``u_queued_flows.held_word[31]``). An assertion in ``queued_flows`` checks the
+copy after each load.
 
 The queued and newest flags are not reset. A flow's flag is read only when its entry's count is not 0, which takes a
 queuing of the flow after the table initializer, and that queuing sets the flag. A cell's newest flag is read only
@@ -991,7 +999,9 @@ Each path has 1.25 ns less 37.5 ps of uncertainty, about 229 ps of macro access 
 the same budget. These macro figures come from the kit's typical-only SRAM model and are estimates.
 
 ``eg_ready`` arrives 812 ps into the 1.25 ns cycle. After 37.5 ps of uncertainty and the flop setup, about 290 ps
-remain for the buffer tree to the load enables of the three egress places and to the count of cells held.
+remain for the buffer tree to the hold multiplexers of the three egress places and to the count of cells held.
+``eg_ready`` reaches no clock-gate enable. A gate's enable must settle before the gate's own clock, which arrives
+earlier than a register's, and with ``eg_ready`` on the enables of two gates repair stopped at -40.7 ps.
 
 
 Clocks, resets and test
@@ -1025,8 +1035,9 @@ keeps the held data settled before the synchronized toggle can be seen.
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, with ``scan_en`` on the test enable. Each counter has
 its own gate, which is open while the clk reset is asserted so that the counter clears. The copy of each class tail's
 head link word and the flow, old epoch and old tail of each verdict register sit behind gates that open only when
-they are loaded, and they have no reset value. The three egress places are not gated, because ``eg_ready`` arrives
-late in the cycle and drives their load enables directly.
+they are loaded, and they have no reset value. The three egress places sit behind one gate that is open while a cell
+arrives from the banks or a place is full, both registered conditions. ``eg_ready`` arrives late in the cycle, so it
+only steers the places' hold multiplexers behind that gate.
 
 Clock tree
 ----------
@@ -1038,12 +1049,14 @@ tree is built, each SRAM clock pin is hung on the nearest leaf net of its own cl
 then gives each SRAM clock pin a buffer of its own beside the leaf buffer, so that the macro's 25 fF input and its
 long wire do not slow the leaf's registers.
 
-The builder hangs the clock gates on its early macro tree, so a gated register's clock arrives about 60 to 90 ps before
-a free register's. Most registers on the ingress port paths are gated, so this spread alone breaks the port-register
-window (5% of the period, 62.5 ps, around the mean arrival). The routed-design repair stage therefore delays each gated
-branch with clock buffers ahead of its gate, until the gated registers' mean arrival lies within 12 ps of the free
-registers' mean plus 10 ps. The 10 ps keep a few free port registers, which arrive about 60 ps after the mean, inside
-the window.
+The clock gates' clock pins are also taken off the clock net before the tree is built, and each gated net gets a
+tree of its own from its gate. The builder would otherwise hang the gates on an early macro tree and insert delay
+buffers at the root to balance it. After the tree is built, each gate is hung on a net of its own clock's register
+tree, chosen so that the gate's arrival plus the delay of its own branch meets the free registers' mean arrival. Of the
+tree nets that arrive up to 15 ps before that target, the nearest to the gate is taken. Most registers on the ingress
+port paths are gated, so this choice sets the port-register window (5% of the period, 62.5 ps, around the mean
+arrival). The repair stage before detailed routing then trims each gated branch with clock buffers ahead of its gate,
+until the gated registers' mean arrival lies within 12 ps of the free registers' mean plus 10 ps.
 
 Resets
 ------

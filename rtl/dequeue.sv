@@ -7,6 +7,7 @@ module dequeue
 ) (
     input  logic             clock,
     input  logic             reset_n,
+    input  logic             scan_enable,
 
     // Egress
     output logic             eg_valid,
@@ -101,6 +102,7 @@ module dequeue
 
     // Read in flight
     logic             arrival;
+    logic             egress_clock;
     logic             arrival_head;
     logic [10:0]      arrival_cell;
     logic [2:0]       arrival_class;
@@ -368,10 +370,20 @@ module dequeue
     end
 
     // Shift the egress places under eg_ready
-    // eg_ready drives these load enables directly, because a registered ready would lose or repeat a cell.
+    // eg_ready drives these load enables directly, because a registered ready would lose or repeat a cell. The
+    // places change only with a cell arriving or held, so their clock gate takes that registered condition and
+    // eg_ready only steers the hold multiplexers behind it. With eg_ready on a gate's enable, its 812 ps input
+    // delay left too little of the cycle for the gate's early clock.
     assign pop = eg_ready & eg_valid;
 
-    always_ff @(posedge clock) begin
+    clock_gate u_egress_clock_gate (
+        .clock      (clock),
+        .enable     (arrival | eg_valid),
+        .scan_enable(scan_enable),
+        .gated_clock(egress_clock)
+    );
+
+    always_ff @(posedge egress_clock) begin
         if (eg_ready | (held == 2'd0)) begin
             slot[0] <= (held >= 2'd2) ? slot[1] : incoming;
         end

@@ -36,6 +36,8 @@ module enqueue
     // Queued-flow and newest-packet flags
     output logic             queued_load,
     output logic [5:0]       queued_load_group,
+    output logic             queued_group_load,
+    output logic [5:0]       queued_group_next,
     output logic [11:0]      queued_read_flow,
     input  logic             queued_read,
     input  logic             flow_clear_valid,
@@ -481,6 +483,8 @@ module enqueue
     assign record_leave = ((record_valid & record_closed) | (close_now & receiving)) & describe_accept;
     assign queued_load = record_leave;
     assign queued_load_group = record.flow[11:6];
+    assign queued_group_load = first_write;
+    assign queued_group_next = ingress_head.flow[11:6];
 
     // Take the entry of the packet ahead
     // A same-flow packet in the descriptor stage is younger than the one leaving, so the record waits for it.

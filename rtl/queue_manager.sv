@@ -641,6 +641,8 @@ module queue_manager
     // Queued-flow flags
     logic        queued_load;
     logic [5:0]  queued_load_group;
+    logic        queued_group_load;
+    logic [5:0]  queued_group_next;
     logic [11:0] queued_read_flow;
     logic        queued_read;
     logic        flow_clear_valid;
@@ -655,6 +657,8 @@ module queue_manager
         .clear_flow (flow_clear),
         .load       (queued_load),
         .load_group (queued_load_group),
+        .group_load (queued_group_load),
+        .group_next (queued_group_next),
         .read_flow  (queued_read_flow),
         .read_queued(queued_read)
     );
@@ -696,6 +700,8 @@ module queue_manager
         .allocate_second     (allocate_second),
         .queued_load         (queued_load),
         .queued_load_group   (queued_load_group),
+        .queued_group_load   (queued_group_load),
+        .queued_group_next   (queued_group_next),
         .queued_read_flow    (queued_read_flow),
         .queued_read         (queued_read),
         .flow_clear_valid    (flow_clear_valid),
@@ -759,6 +765,7 @@ module queue_manager
     ) u_dequeue (
         .clock                   (clk),
         .reset_n                 (core_reset_n),
+        .scan_enable             (scan_en),
         .eg_valid                (eg_valid),
         .eg_ready                (eg_ready),
         .eg_data                 (eg_data),

@@ -16,6 +16,10 @@ module queued_flows (
     input  logic        load,
     input  logic [5:0]  load_group,
 
+    // Packet that enters the record
+    input  logic        group_load,
+    input  logic [5:0]  group_next,
+
     // Class choice of the packet in the descriptor stage
     input  logic [11:0] read_flow,
     output logic        read_queued
@@ -30,6 +34,7 @@ module queued_flows (
     logic [11:0]       set_held_flow;
     logic [63:0]       set_offset;
     logic [63:0]       clear_offset;
+    logic [63:0]       load_select;
     logic [63:0]       load_word;
     logic [63:0]       load_next;
     logic [63:0]       held_word;
@@ -78,7 +83,24 @@ module queued_flows (
     // Read the group of 64 flags of the packet in the record
     // A full 4096:1 read does not fit in front of the class register, so the group is registered when the packet
     // moves on, and the descriptor stage picks one bit of it.
-    assign load_word = queued[load_group * 64 +: 64];
+    // Keep the record's group one-hot beside the flags
+    // Decoded from the record's flow index, the group select fanned out to 4,096 multiplexer inputs through five
+    // buffer stages and set the critical path. This copy is loaded with the record and equals its decoded group.
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            load_select <= 64'd1;
+        end else if (group_load) begin
+            load_select <= 64'd1 << group_next;
+        end
+    end
+
+    always_comb begin
+        load_word = '0;
+        for (int k = 0; k < 64; k++) begin
+            load_word = load_word | (queued[k * 64 +: 64] & {64{load_select[k]}});
+        end
+    end
+
     assign load_set = set_held & (set_held_flow[11:6] == load_group);
     assign load_clear = clear_valid & (clear_flow[11:6] == load_group);
     assign load_next = (load_word & ~(clear_offset & {64{load_clear}})) | (set_offset & {64{load_set}});
@@ -102,5 +124,9 @@ module queued_flows (
     assign clear_same = clear_valid & (clear_flow == read_flow);
     assign set_same = set_held & (set_held_flow == read_flow);
     assign read_queued = (held_word[read_flow[5:0]] & !clear_same) | set_same;
+
+    // Check the one-hot copy of the group after each load
+    group_select_matches: assert property (@(posedge clock) disable iff (!reset_n)
+        group_load |=> load_select == (64'd1 << load_group));
 
 endmodule

@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# About 50,000 instances planned; the ceiling is twice that
+# Planned cells: about 50,000 in the first estimate, corrected to the
+# 99,700 that synthesis of the frozen RTL gives with eight banks
 cells = 100000
 
 [limits]
@@ -87,3 +88,10 @@ max = 2.0
 [[goal]]
 figure = "bench_verdict_cycles"
 max = 4
+
+# Outline at RTL freeze: 52% starting utilization, 1.5 times as tall as
+# wide, 247.968 x 371.520 um
+[[goal]]
+figure = "die_area_um2"
+min = 91900
+max = 92350

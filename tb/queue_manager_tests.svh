@@ -577,6 +577,7 @@
 
   // In test_mode each synchronized reset follows its pin, so the clk ports are reset by the first edge
   task automatic test_mode_resets();
+    int waited;
     note("rst_n and hrst_n in test_mode, in mid-traffic");
     set_eg_ready(100);
     wait_cycles(200);
@@ -584,7 +585,17 @@
     // Switch test_mode while both resets are high, so no reset glitches
     test_mode = 1;
     wait_cycles(4);
-    if (in_ready !== 1'b1) fail($sformatf("in_ready %b before the reset in test_mode", in_ready));
+
+    // Wait for in_ready high, so that the reset is what takes it low
+    // A full ingress buffer holds in_ready low in any cycle of this traffic, for example behind a run of verdict
+    // intakes or a walk, so the reset waits for a cycle with in_ready high instead of taking a fixed one.
+    waited = 0;
+    while (in_ready !== 1'b1 && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    if (in_ready !== 1'b1) fail($sformatf("in_ready %b for %0d cycles before the reset in test_mode", in_ready, waited));
+    else if (waited > 0) note($sformatf("in_ready high after %0d cycles of backpressure, resetting in test_mode", waited));
     #(clk_period * 0.4);
     rst_n = 0;
     hrst_n = 0;

@@ -199,7 +199,7 @@ before it was built.
      - high
      - The copy is loaded by the record's own load (``first_write``) from the same source, and reset with it, so
        it changes in exactly the record's cycles. The assertion ``group_select_matches`` checks it after each load.
-     - every bench run with assertions, ``random`` (seeds 1 to 3), ``cases``
+     - every bench run with assertions, ``random`` (seeds 1 to 3), ``cases`` (case 12, the queued flag of every flow)
    * - D. The egress gate closes while a cell waits for ``eg_ready`` and the sink takes it. The places must still
        shift.
      - high

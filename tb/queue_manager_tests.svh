@@ -1175,6 +1175,7 @@
     case_8();
     case_10();
     case_11();
+    case_12();
   endtask
 
   // Case 1: a verdict at each offset around the queuing of a packet, then a walk of the new chain
@@ -1485,4 +1486,54 @@
       wait_ingress_idle();
       check_at_rest("second review case 11");
     end
+  endtask
+
+  // Case 12: the queued flag of every flow decides a class
+  // Each flow gets a packet that waits behind the blocked egress and then one of a higher in_class, which must join
+  // the waiting packet's class or leave first and break the flow's order. Once both have left, a third packet must
+  // take its own in_class. Flows go in groups of 512 so that the waiting packets fit in the buffer.
+  // A long packet of a flow outside the group goes first and holds the dequeue inside it. Without it the dequeue
+  // would start the group's first packets into the egress places, and the packets behind them could take either class.
+  task automatic case_12();
+    int unsigned behind[512];
+    int unsigned after[512];
+    int chain_class[512];
+    int later_class[512];
+    int flow;
+    note("second review case 12: the queued flag of each flow chooses the class");
+    for (int first = 0; first < 4096; first += 512) begin
+      note($sformatf("second review case 12: flows 0x%03h to 0x%03h", first, first + 511));
+
+      // Queue two packets of each flow behind the blocked egress
+      set_eg_ready(0);
+      void'(send((first + 512) % 4096, 7, 20));
+      for (int i = 0; i < 512; i++) begin
+        flow = first + i;
+        chain_class[i] = flow % 7;
+        later_class[i] = chain_class[i] + 1 + (flow / 7) % (7 - chain_class[i]);
+        void'(send(flow, chain_class[i], 1));
+      end
+      for (int i = 0; i < 512; i++) behind[i] = send(first + i, later_class[i], 1);
+      wait_ingress_idle();
+
+      // Send them, then a packet of each flow after its chain has left
+      set_eg_ready(100);
+      for (int i = 0; i < 512; i++) wait_finished(behind[i]);
+      for (int i = 0; i < 512; i++) after[i] = send(first + i, later_class[i], 1);
+      wait_ingress_idle();
+      for (int i = 0; i < 512; i++) wait_finished(after[i]);
+
+      // Check both class choices of each flow
+      for (int i = 0; i < 512; i++) begin
+        if (model.egress_class_of(behind[i]) != chain_class[i]) begin
+          fail($sformatf("second review case 12: packet behind a queued tail of flow 0x%03h left in class %0d, expected %0d",
+                         first + i, model.egress_class_of(behind[i]), chain_class[i]));
+        end
+        if (model.egress_class_of(after[i]) != later_class[i]) begin
+          fail($sformatf("second review case 12: packet after the departed chain of flow 0x%03h left in class %0d, expected %0d",
+                         first + i, model.egress_class_of(after[i]), later_class[i]));
+        end
+      end
+    end
+    check_at_rest("second review case 12");
   endtask

@@ -3,12 +3,13 @@ SHELL := /bin/bash
 CONFIG := signoff/queue_manager.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all model unit xcheck xcheck-case assert assert-case bench early ci
+.PHONY: all model unit xcheck xcheck-case assert assert-case bench early ci wire_correlation wire_fit_case
 
 all: place
 
 include flow/flow.mk
 include flow/scan.mk
+include eco/kit_update.mk
 
 # Protocol models, outside CI
 model:
@@ -45,6 +46,17 @@ assert-case: | assert
 	@if bash tests/assert/run.sh --build $(QM_BUILD)/assert_case --replace rtl/class_queues.sv=tests/cases/assert_broken_class_queues.sv >$(QM_BUILD)/assert_case.log 2>&1; then \
 	  echo "assert-case: FAIL, the assertion runs passed with tests/cases/assert_broken_class_queues.sv"; exit 1; \
 	else grep "ASSERT FAIL" $(QM_BUILD)/assert_case.log; echo "assert-case: the assertion runs fail on tests/cases/assert_broken_class_queues.sv, as they should"; fi
+
+# Wire estimates against extraction on the routed design, and the fitted layer RC
+wire_correlation: $(QM_BUILD)/5_3_eco.odb
+	CHECK_DESIGN=$< OUT=$(QM_BUILD)/correlation QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 4 scripts/wire_correlation.tcl
+	python3 scripts/wire_fit.py $(QM_BUILD)/correlation $(QM_BUILD)/5_3_eco.spef
+
+# The fit must fail on a truncated parasitics file
+wire_fit_case:
+	@if python3 scripts/wire_fit.py tests/cases/wire_fit_truncated tests/cases/wire_fit_truncated/truncated_spef.txt >$(QM_BUILD)/wire_fit_case.log 2>&1; then \
+	  echo "wire_fit_case: FAIL, wire_fit passed on tests/cases/wire_fit_truncated"; exit 1; \
+	else grep FAIL $(QM_BUILD)/wire_fit_case.log; echo "wire_fit_case: wire_fit fails on a truncated file, as it should"; fi
 
 # Continuous integration
 ci: bench unit xcheck xcheck-case assert assert-case place check_floorplan check_floorplan_cases early

@@ -1043,20 +1043,23 @@ Clock tree
 ----------
 
 The tree builder builds one register tree for each clock from its port, with 24 registers at most under a leaf buffer
-and leaf clusters 50 um across at most. The SRAM clock pins are taken off the clock net before the tree is built,
-because the builder would otherwise give them a macro tree of their own, clocked well before the registers. After the
-tree is built, each SRAM clock pin is hung on the nearest leaf net of its own clock. The routed-design repair stage
-then gives each SRAM clock pin a buffer of its own beside the leaf buffer, so that the macro's 25 fF input and its
-long wire do not slow the leaf's registers.
+and leaf clusters 50 um across at most. The SRAM clock pins and the clock gates' clock pins are taken off the clock
+net before the tree is built, and each gated net gets a tree of its own from its gate. The builder would otherwise
+put the SRAMs and the gates on a macro tree of their own, clocked well before the registers, and insert delay buffers
+at the root to balance it.
 
-The clock gates' clock pins are also taken off the clock net before the tree is built, and each gated net gets a
-tree of its own from its gate. The builder would otherwise hang the gates on an early macro tree and insert delay
-buffers at the root to balance it. After the tree is built, each gate is hung on a net of its own clock's register
-tree, chosen so that the gate's arrival plus the delay of its own branch meets the free registers' mean arrival. Of the
-tree nets that arrive up to 15 ps before that target, the nearest to the gate is taken. Most registers on the ingress
-port paths are gated, so this choice sets the port-register window (5% of the period, 62.5 ps, around the mean
-arrival). The repair stage before detailed routing then trims each gated branch with clock buffers ahead of its gate,
-until the gated registers' mean arrival lies within 12 ps of the free registers' mean plus 10 ps.
+Each SRAM clock pin and each clock gate then gets a tap buffer of its own (BUFx12f for an SRAM, BUFx4 for a gate),
+and the buffer is tapped into its clock's register tree. The tap is chosen so that the mean arrival of the
+registers behind it (for an SRAM, the clock pin itself) meets the mean arrival of the free registers. The arrival
+at a candidate net is predicted as the net driver's arrival, plus the buffer's own delay as measured, plus an Elmore
+estimate of the wire from that driver to the load (about 0.17 ps/um and 0.0017 ps/um2 on M5). The buffer is placed
+beside the driver of the chosen net, so that the long wire to the load never loads the register tree. The choice is
+measured and repeated up to four times, and a tap moves only when the prediction gains more than 8 ps.
+
+Most registers on the ingress port paths are gated, so this choice also sets the port-register window (5% of the
+period, 62.5 ps, around the mean arrival). The repair stage before detailed routing then trims each gated branch
+with clock buffers ahead of its gate, where the gated registers' mean arrival still lies more than 12 ps before the
+free registers' mean plus 10 ps.
 
 Resets
 ------

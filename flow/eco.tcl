@@ -1,6 +1,6 @@
 # Clock balance and repair before detailed routing
 source flow/setup.tcl
-read_libraries {slow fast}
+read_libraries {slow typical fast}
 read_db $build/5_2_global_repair.odb
 set ::clock_tree_built 1
 setup_timing
@@ -146,7 +146,7 @@ dict for {clock pins} $free {
 
 port_register_spread clk {in_* crd_* vd_* eg_*}
 
-# Delay each gated branch to its free registers' mean, since the tree builder hangs clock gates on its early macro tree
+# Trim each gated branch that the tree stage left early, delaying it to its free registers' mean
 set clock_delay_buffer BUFx4_ASAP7_75t_$primary_tag
 # Stop within half a buffer's delay of the target, which lies a little late, since a few port registers on free leaves arrive 60 ps after the mean
 set clock_balance_tolerance 12
@@ -175,33 +175,25 @@ puts "eco: $added clock balance buffers"
 
 port_register_spread clk {in_* crd_* vd_* eg_*}
 
-# Give each SRAM clock pin a buffer of its own beside the leaf buffer, so the macro's 25 fF and its long wire leave the register leaf
-set sram_clock_buffer BUFx12f_ASAP7_75t_$primary_tag
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set pin [$inst findITerm $sram_clock_pin]
-  set driver ""
-  foreach iterm [[$pin getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  lassign [$driver getAvgXY] found x y
-  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [sta::find_pin [$inst getName]/$sram_clock_pin] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name sram_clock_[$inst getId] -net_name sram_clock_net_[$inst getId]
-}
 report_stage 5_3_eco_clock [expr {[clock seconds] - $stage_start}]
 
-# Repair slew and capacitance, then setup at the slow corner and hold at the fast one
-# Margins cover extraction, 13 ps (setup) and 12 ps (hold) worse than the global-route estimate before
-set eco_setup_margin 15
-set eco_hold_margin 15
+# Route the balanced design globally and repair on its wires
+# The placement estimate of the last run was 55 ps short of the extracted setup slack on the long nets across the
+# core, and the global-route estimate 13 ps (setup) and 12 ps (hold), so repair works on routed wires, with
+# margins above those gaps
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $reports/5_3_eco_repair_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 5_3_eco_global_route [expr {[clock seconds] - $stage_start}]
+
+# Repair slew and capacitance, then setup at the slow corner and hold at every corner
+set eco_setup_margin 20
+set eco_hold_margin 20
 proc repair_all {round} {
-  global eco_setup_margin eco_hold_margin repair_tns_percent max_buffer_percent max_utilization stage_start
-  repair_design
+  global eco_setup_margin eco_hold_margin repair_tns_percent max_buffer_percent max_utilization stage_start slew_margin cap_margin
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   report_stage 5_3_eco_design_$round [expr {[clock seconds] - $stage_start}]
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
   report_stage 5_3_eco_setup_$round [expr {[clock seconds] - $stage_start}]
@@ -210,7 +202,7 @@ proc repair_all {round} {
 }
 repair_all 1
 
-# Legalize new and resized cells with every other cell locked
+# Legalize new and resized cells with every other cell locked, and reroute what moved
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -219,7 +211,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_3_eco_repair_congestion_incremental.rpt
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -229,7 +223,8 @@ puts "eco: [llength $locked] cells held in place"
 
 write_db $build/5_3_eco_repair.odb
 
-# Report the repaired design on the placement estimate
+# Report the repaired design on the global-route estimate
+estimate_parasitics -global_routing
 port_register_spread clk {in_* crd_* vd_* eg_*}
 report_checks -path_delay max -group_path_count 10 -scenes slow -format full_clock_expanded > $reports/5_3_eco_repair_timing.rpt
 report_checks -path_delay min -group_path_count 10 -scenes fast -format full_clock_expanded >> $reports/5_3_eco_repair_timing.rpt

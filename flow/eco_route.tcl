@@ -1,6 +1,6 @@
 # Global and detailed routing
 source flow/setup.tcl
-read_libraries {slow fast}
+read_libraries {slow typical fast}
 read_db $build/5_3_eco_repair.odb
 set ::clock_tree_built 1
 setup_timing
@@ -27,7 +27,7 @@ write_db $build/5_3_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/5_3_eco.spef
-foreach corner {slow fast} {
+foreach corner $::loaded_corners {
   read_spef -corner $corner $build/5_3_eco.spef
 }
 report_checks -path_delay max -group_path_count 10 -scenes slow -format full_clock_expanded > $reports/5_3_eco_timing.rpt

@@ -1,6 +1,6 @@
 # Routed design repair
 source flow/setup.tcl
-read_libraries {slow fast}
+read_libraries {slow typical fast}
 read_db $build/5_3_eco.odb
 set ::clock_tree_built 1
 setup_timing
@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set stage_start [clock seconds]
 
 # Extracted wires at each corner, as sign-off reads them
-foreach corner {slow fast} {
+foreach corner $::loaded_corners {
   read_spef -corner $corner $build/5_3_eco.spef
 }
 report_stage 5_4_extracted [expr {[clock seconds] - $stage_start}]
@@ -24,7 +24,7 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 report_stage 5_4_design [expr {[clock seconds] - $stage_start}]
 repair_timing -setup -setup_margin 10 -repair_tns $repair_tns_percent -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
 report_stage 5_4_setup [expr {[clock seconds] - $stage_start}]
@@ -78,7 +78,7 @@ write_db $build/5_4_eco_routed.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/5_4_eco_routed.spef
-foreach corner {slow fast} {
+foreach corner $::loaded_corners {
   read_spef -corner $corner $build/5_4_eco_routed.spef
 }
 report_stage 5_4_eco_routed [expr {[clock seconds] - $stage_start}]

@@ -1,7 +1,7 @@
 # Fill and layout stream
 source flow/setup.tcl
-read_libraries {slow fast}
-read_db $build/5_3_eco.odb
+read_libraries {slow typical fast}
+read_db $build/5_4_eco_routed.odb
 set ::clock_tree_built 1
 setup_timing
 set stage_start [clock seconds]
@@ -26,7 +26,7 @@ write_def $build/final.def
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/final.spef
-foreach corner {slow fast} {
+foreach corner $::loaded_corners {
   read_spef -corner $corner $build/final.spef
 }
 

@@ -22,9 +22,9 @@ QM_OPENROAD = QT_QPA_PLATFORM=offscreen FLOW_THREADS=$(STAGE_THREADS) openroad -
 # Pin each stage's thread count, since a stage repeats exactly only at a fixed count
 # Private, or the stages that a later stage needs would inherit its count
 STAGE_THREADS := 4
-$(QM_BUILD)/4_cts.odb $(QM_BUILD)/5_2_global_repair.odb $(QM_BUILD)/5_3_eco_repair.odb $(QM_BUILD)/5_4_eco_routed.odb $(QM_BUILD)/final.odb $(QM_BUILD)/final.gds: private STAGE_THREADS := 6
-# Eight for detailed routing, the longest stage, which then needs about 30 GB
-$(QM_BUILD)/5_3_eco.odb: private STAGE_THREADS := 8
+$(QM_BUILD)/4_cts.odb $(QM_BUILD)/5_2_global_repair.odb $(QM_BUILD)/5_3_eco_repair.odb $(QM_BUILD)/final.odb $(QM_BUILD)/final.gds: private STAGE_THREADS := 6
+# Eight for the two detailed routes; the full one needs about 32 GB
+$(QM_BUILD)/5_3_eco.odb $(QM_BUILD)/5_4_eco_routed.odb: private STAGE_THREADS := 8
 
 # Track content, not time: a stage runs again only when one of its inputs changed
 qm_hash = $(addprefix $(QM_BUILD)/hash/,$(addsuffix .sha256,$(1)))
@@ -50,7 +50,15 @@ eco_routed: $(QM_BUILD)/5_4_eco_routed.odb
 finish: $(QM_BUILD)/final.gds
 
 # Run Yosys on one thread: its parallel passes once aborted a clean CI run with heap corruption
-$(QM_BUILD)/synth.v: $(call qm_hash,$(QM_DESIGN) $(QM_RTL) $(QM_SETUP) flow/synthesis.tcl) | qm_design
+# Hash only the fields of the design description that synthesis reads, so a change of the bench runs keeps the build
+QM_FLOW_DESIGN := $(QM_BUILD)/flow_design.json
+
+$(QM_FLOW_DESIGN): $(QM_DESIGN) qm_force
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(json.dumps({k: d.get(k) for k in ("top", "files", "inc", "defines", "clocks")}, indent=1))' $< > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(QM_BUILD)/synth.v: $(call qm_hash,$(QM_FLOW_DESIGN) $(QM_RTL) $(QM_SETUP) flow/synthesis.tcl) | qm_design
 	@mkdir -p $(QM_BUILD)/logs
 	YOSYS_MAX_THREADS=1 yosys -q -l $(QM_BUILD)/logs/1_synth.log -c flow/synthesis.tcl
 
@@ -77,12 +85,12 @@ $(QM_BUILD)/5_3_eco_repair.odb: $(call qm_hash,$(QM_BUILD)/5_2_global_repair.odb
 $(QM_BUILD)/5_3_eco.odb: $(call qm_hash,$(QM_BUILD)/5_3_eco_repair.odb $(QM_SETUP) $(QM_SDC) flow/eco_route.tcl)
 	$(QM_OPENROAD) flow/eco_route.tcl
 
-# Repair on the routed design's extracted wires and route the changed nets; not yet in the sign-off chain
+# Repair on the routed design's extracted wires and route the changed nets
 $(QM_BUILD)/5_4_eco_routed.odb: $(call qm_hash,$(QM_BUILD)/5_3_eco.odb $(QM_SETUP) $(QM_SDC) flow/eco_routed.tcl)
 	$(QM_OPENROAD) flow/eco_routed.tcl
 
 # The final database, DEF, parasitics and GDS come from one stage
-$(QM_BUILD)/final.odb $(QM_BUILD)/final.gds &: $(call qm_hash,$(QM_BUILD)/5_3_eco.odb $(QM_SETUP) $(QM_SDC) flow/finish.tcl)
+$(QM_BUILD)/final.odb $(QM_BUILD)/final.gds &: $(call qm_hash,$(QM_BUILD)/5_4_eco_routed.odb $(QM_SETUP) $(QM_SDC) flow/finish.tcl)
 	$(QM_OPENROAD) flow/finish.tcl
 
 # Skew and insertion delay of the register trees and the SLVT share, on the routed design

@@ -21,7 +21,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_$primary_tag
 repair_tie_fanout $tie_low_cell/L
 repair_tie_fanout $tie_high_cell/H
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 write_db $build/3_2_resized.odb
 
 # Legalize, and connect the supply pins of the cells that repair added

@@ -1,6 +1,6 @@
 # Global routing
 source flow/setup.tcl
-read_libraries {slow fast}
+read_libraries {slow typical fast}
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
 setup_timing
@@ -23,12 +23,12 @@ report_stage 5_1_global_route [expr {[clock seconds] - $stage_start}]
 
 # Repair slew, capacitance and fanout on the routed wires, then legalize and reroute what moved
 set start [clock seconds]
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repair_design.rpt
 
-# Repair setup at the slow corner and hold at the fast one on the routed wires
+# Repair setup at the slow corner and hold at every corner on the routed wires
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization

@@ -89,8 +89,13 @@ set clock_cluster_diameter 50
 set sram_clock_pin clk
 
 # Timing repair after the tree and at global route
+# Slew and capacitance margins buffer long nets before routing, where the extracted wires of the last run broke
+# the slew limit on 1,138 pins. A fanout bound of 24 is not set: repair_design met it with chains of HB3xp67 and
+# BUFx2 buffers, and the placed design went from -388 ps to -902 ps.
 set setup_margin 0
 set hold_margin 10
+set slew_margin 20
+set cap_margin 20
 set repair_tns_percent 20
 set max_buffer_percent 10
 set max_utilization 70
@@ -125,14 +130,15 @@ proc read_kit {} {
   }
 }
 
-# Load the slow corner, and the fast one for the stages that repair hold
+# Load the slow corner, and the typical and fast ones for the stages that repair hold
 proc read_libraries {{corners slow}} {
   global platform_dir threads
   set_thread_count $threads
   source $platform_dir/liberty_suppressions.tcl
   define_corners {*}$corners
+  set ::loaded_corners $corners
   foreach corner $corners {
-    set kit_corner [dict get {slow SS fast FF} $corner]
+    set kit_corner [dict get {slow SS typical TT fast FF} $corner]
     foreach file [concat [kit_libraries $kit_corner] [macro_libraries]] {
       read_liberty -corner $corner $file
     }
@@ -151,7 +157,7 @@ proc setup_timing {} {
   read_sdc $sdc_file
 }
 
-# Print a stage's run time, slack at the slow (setup) and fast (hold) corners, area and utilization, and keep the line
+# Print a stage's run time, setup slack at the slow corner and hold slack at the worst loaded corner, area and utilization, and keep the line
 proc report_stage {stage seconds} {
   global reports
   set block [ord::get_db_block]
@@ -172,9 +178,18 @@ proc report_stage {stage seconds} {
   }
   set core [$block getCoreArea]
   set utilization [expr {100.0 * ($cell_area + $macro_area) * $dbu * $dbu / ([$core dx] * double([$core dy]))}]
-  set line [format "%s: %d s, setup WNS %.1f ps TNS %.1f ps (slow), hold WNS %.1f ps TNS %.1f ps (fast), cells %.0f um2, utilization %.1f%%" \
+  set hold_corner [lindex $::loaded_corners end]
+  set hold_slack [sta::worst_slack -min -scene $hold_corner]
+  foreach corner $::loaded_corners {
+    set slack [sta::worst_slack -min -scene $corner]
+    if {$slack < $hold_slack} {
+      set hold_corner $corner
+      set hold_slack $slack
+    }
+  }
+  set line [format "%s: %d s, setup WNS %.1f ps TNS %.1f ps (slow), hold WNS %.1f ps TNS %.1f ps (%s), cells %.0f um2, utilization %.1f%%" \
     $stage $seconds [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] \
-    [sta::worst_slack -min -scene fast] [sta::total_negative_slack -min -scene fast] $cell_area $utilization]
+    $hold_slack [sta::total_negative_slack -min -scene $hold_corner] $hold_corner $cell_area $utilization]
   puts $line
   set file [open $reports/stages.rpt a]
   puts $file $line

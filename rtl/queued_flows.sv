@@ -127,6 +127,6 @@ module queued_flows (
 
     // Check the one-hot copy of the group after each load
     group_select_matches: assert property (@(posedge clock) disable iff (!reset_n)
-        group_load |=> load_select == (64'd1 << load_group));
+        !$past(group_load) || (load_select == (64'd1 << load_group)));
 
 endmodule

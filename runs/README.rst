@@ -171,3 +171,33 @@ Every figure rests on the SRAMs' typical-only views and is an estimate.
      - reroute stopped by the kernel at 32 GB, beside the sign-off run
      - 15,191 um2 of cells, 56.5%
      - this table (flow/eco_routed.tcl on the database of the sign-off run; mixed wires, an estimate)
+   * - Closure: placement with a fanout bound of 24
+     - 666d6cf, flow of this commit with the bound
+     - placed, repair_design only
+     - -902.5
+     - -1,052.9
+     - not timed
+     - not read
+     - not routed
+     - not read
+     - closure_clock_tree.rst (dropped)
+   * - Closure: placement
+     - 666d6cf, flow of this commit
+     - placed, repair_design only
+     - -524.3
+     - -643.9
+     - not timed
+     - not read
+     - not routed
+     - not read
+     - closure_clock_tree.rst
+   * - Closure: tap-buffer clock tree
+     - 666d6cf, flow of this commit
+     - clock tree, before repair
+     - -635.2
+     - -1,139.2
+     - -91.8
+     - not routed
+     - not routed
+     - 14,288 um2 of cells, 55.5%
+     - closure_clock_tree.rst (clock arrivals 441 to 537 ps, 1st to 99th percentile)

@@ -17,7 +17,8 @@ and descriptor macros upright in the middle band, ingress on the west edge and e
 Each figure names its run. Unless the row says otherwise, the figures come from one `make signoff
 SIGNOFF_FLAGS=--record` run from an empty build folder, on the RTL of commit 346c00a through the flow of commit
 19e23bf (runs/final_signoff.rst, runs/signoff.csv). The design is not signed off: the run ends in SIGNOFF FAIL on slack, clocks and electrical, and each
-of those misses now stands in signoff/pending.
+of those misses now stands in signoff/pending. The RTL and flow have changed since for closure (below), and the
+changed design has been built only through the clock tree (runs/closure_clock_tree.rst), so no figure here is of it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,7 +34,7 @@ of those misses now stands in signoff/pending.
 | Coverage | 90% of lines and branches | passes; 1 of 567 points left out with its reason | sign-off coverage check of this run |
 | Mutants | 26 of 30, and 14 of 20 in control logic | passes | sign-off mutants check of this run |
 | Outline | 1.5 times as tall as wide, 52% | 247.968 x 371.520 um die, 56.4% after the last repair | runs/final_signoff.rst |
-| Instances | about 50,000 plus 19 macros | 99,683 cells after synthesis by the synthesis report, 99,664 by sign-off, with 19 macros | this run |
+| Instances | about 100,000 plus 19 macros (first estimate 50,000) | 99,683 cells after synthesis by the synthesis report, 99,664 by sign-off, with 19 macros | this run |
 | SLVT share | at most 25% | 2.9% of the routed cells (3,361 of 115,000) | clock report of this run |
 | Signal layers | M1 to M7, grid on M8 and M9 | routed on M2 to M7 without overflow and with no router violation; grid check passes | runs/final_signoff.rst |
 | Power and static IR drop | within 3% per rail | 127.2 mW at TT on the workload run; static drop 1.80% on VDD and 1.67% on VSS (estimates) | sign-off power and ir checks of this run |
@@ -44,7 +45,7 @@ Timing figures rest on the SRAMs' typical-only views, derated by 10%, and are es
 ## What is closed and what is open
 
 Closed:
-- The specification, the interface and the review table (doc/), in line with the RTL of commit 346c00a.
+- The specification, the interface and the review table (doc/), in line with the RTL of commit 666d6cf.
 - Two Murphi models of the purge protocol pass (`make model`, model/README.rst).
 - The whole RTL at full size with `BANKS` = 8 (8 data, 8 link and 3 table macros). All testbench runs pass,
   coverage reaches its bars, and coverage and mutants run in CI.
@@ -58,19 +59,29 @@ The RTL is frozen at commit 346c00a, with `BANKS` = 8. At 52% starting utilizati
 247.968 um wide and 371.520 um tall, 92,125 um2 (doc/specification.rst, Outline). From here on an RTL change needs a
 reason from a report, a review or a failing test.
 
+Commit 666d6cf changed the RTL for timing, each change citing its report line (doc/design_review.rst, Timing changes
+at closure). The flag read of `queued_flows` takes a one-hot group select of 64 flops, loaded with the packet
+record, because the record's flow index set the worst path at sign-off. The egress places sit behind one gate opened
+by a registered condition, and `eg_ready` steers only their hold multiplexers, because it reached two gate enables.
+All testbench runs, coverage and mutants pass on it (mutants 26 of 30, 17 of 20 in control logic).
+
 Open (each is in signoff/pending or runs/):
-- Setup misses by 95.9 ps and hold by 18.6 ps at sign-off, and 1,138 pins exceed the slew limit. The repair before
-  routing closes against the placement estimate, and the extracted wires came out 55 ps worse. The routed repair
-  (`make eco_routed`, flow/eco_routed.tcl) brought the extracted design to -11.9 ps setup and +10.0 ps hold before
-  its reroute, an estimate on mixed wires; its reroute has not run to the end, so it is not yet in the sign-off chain.
-- `eg_ready`, an input with 812 ps of external delay, reaches the enables of two clock gates through one gate, and
-  setup repair stops there at -40.7 ps even on the estimate. Closing it needs a port budget or an RTL change.
-- The clock gates hang on the tree builder's macro tree, and flow/eco.tcl balances their branches with 92 buffers;
-  the tree stage itself should drive them from the register tree. The insertion delay (about 500 ps) exceeds the
-  project's own target of 30% of the period, since the builder puts about 100 ps of delay buffers at the root.
-- Four clock pins in the enqueue exceed the 60 ps clock slew at TT; the cause is not traced. The project's clock
-  report finds 199 ps of skew over all clk registers at SS (438.9 to 638.0 ps) against 62.5 ps; sign-off holds only the
-  port registers, which pass.
+- Setup misses by 95.9 ps and hold by 18.6 ps at sign-off, and 1,138 pins exceed the slew limit (RTL 346c00a). The
+  flow now repairs hold with SS, TT and FF loaded, keeps 20% slew and capacitance margins, repairs on global-route
+  wires before detailed routing, and runs the routed repair (flow/eco_routed.tcl) between detailed routing and
+  finishing. None of this has run past the clock tree yet. A fanout bound of 24 made placement worse (-902 ps) and
+  is not set.
+- The egress change took `eg_ready` off the gate enables, but its hold multiplexers sit on the bank multiplexer path,
+  and the placed design is 136 ps worse there (-524.3 ps against -388 ps, runs/closure_clock_tree.rst).
+- The tree stage now builds the register trees with the clock gates and SRAM clock pins off the net, and taps each
+  of them into the register tree through a buffer of its own, with no delay buffer at the root. Before repair, the
+  clk arrivals span 441 to 537 ps (1st to 99th percentile) against 438.9 to 638.0 ps at the last sign-off, and a few
+  taps do not settle. Skew and insertion delay have not been measured on a routed tree of this flow.
+- Four clock pins in the enqueue exceed the 60 ps clock slew at TT at the last sign-off; the cause is not traced.
+- The wire estimate has not been correlated with extraction on this flow (`make wire_correlation` is written and
+  tested on a small design), and the kit update's extra capacitance has not been timed on a routed database.
+- The kit update (`make kit_update`, eco/) bans 90 masters. The synthesized netlist holds 26,006 banned instances,
+  5,693 of them of functions with no other drive. The ECO itself is not written.
 - The class choice needs 4,096 per-flow and 2,048 per-cell flags, and the design is about 100,000 cells against
   the estimate of 50,000 (doc/specification.rst, runs/queued_flow_placements.rst).
 
@@ -81,9 +92,12 @@ Verilog, Rumur (for `make model`) and the ASAP7 kit under `$FLOW_HOME/platforms/
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, testbench, coverage and mutant checks, unit tests, the four-state check and its bad input, the flow through placement, the floorplan and scan check with its bad inputs, and the early constraint check |
+| `make -j 4 ci SIGNOFF_CORES=6` | the test command: lock, design, testbench, coverage and mutant checks, unit tests, the four-state check and its bad input, the assertion runs and their bad input, the flow through placement, the floorplan and scan check with its bad inputs, and the early constraint check, four jobs at a time |
+| `make assert`, `make assert-case` | the random and cases runs in Verilator with the RTL's assertions, and the same runs failing on an RTL file with a broken assertion |
+| `make wire_correlation`, `make wire_fit_case` | times the routed design on the placement, global-route and extracted wires and fits the layer RC to the extraction, and shows the fit failing on a truncated file |
+| `make kit_update`, `make count_banned_cases` | writes the kit update (banned cells, extraction rules and layer RC with the new capacitance) under the build folder, and shows the banned-cell count failing on the frozen database |
 | `make model` | runs the two Murphi models (about three minutes) |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make global_route`, `make eco`, `make route`, `make finish` | the flow stages, each restarting from the stage whose inputs changed; `eco` balances the gated clock branches and repairs again before detailed routing, and `route` routes globally and in detail |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make global_route`, `make eco`, `make route`, `make eco_routed`, `make finish` | the flow stages, each restarting from the stage whose inputs changed; `eco` trims the gated clock branches and repairs on global-route wires before detailed routing, `route` routes globally and in detail, and `eco_routed` repairs on the extracted wires and reroutes the changed nets |
 | `make signoff` | builds to the GDS, runs every check of `signoff run signoff/queue_manager.toml`, then the floorplan check and the clock report; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make scan_flush`, `make scan_flush_case` | shifts a pattern through every scan chain of a database (`SCAN_DB`), and shows the flush failing on a broken chain |
 | `make bench` | `signoff run signoff/queue_manager.toml --only lock,design,bench,coverage,mutants` |

@@ -120,8 +120,16 @@ third predicts the wire as well and converges, except for a few taps that still 
 an SRAM pin that ends 190 ps early). The third is the one in flow/cts.tcl. It puts no delay buffer at the root, and
 the tree stage reports -635.2 ps setup and -91.8 ps hold before repair.
 
-The tree stage's setup repair had run for more than 40 minutes on 5,252 failing endpoints (TNS -1,139 ns) when this
-record was written, against 25 minutes for the whole stage of the old RTL. Nothing after it has run.
+The tree stage's setup repair took 2,165 s and ended at -15.2 ps, TNS -1.41 ns, on 244 endpoints, with 1,775 cells
+resized (1,550 of them to another Vt) and 22 buffers added. The old RTL's tree stage ended at -84.2 ps after setup
+and hold repair together. The worst endpoint is still an egress place flop::
+
+    iteration | ... |   WNS    |    TNS     | ... | endpoints | worst
+          0*  | ... | -618.161 | -131733.4  | ... |   5245    | _179467_/D
+       final  | ... |  -15.212 |   -1407.9  | ... |    244    | _179316_/D
+
+The hold repair that follows, with SS, TT and FF loaded, had run for 40 minutes from -91.8 ps when this record was
+written, so the stage has no final line. Nothing after it has run.
 
 What failed or went unchecked
 -----------------------------

@@ -201,3 +201,13 @@ Every figure rests on the SRAMs' typical-only views and is an estimate.
      - not routed
      - 14,288 um2 of cells, 55.5%
      - closure_clock_tree.rst (clock arrivals 441 to 537 ps, 1st to 99th percentile)
+   * - Closure: tree stage setup repair
+     - 666d6cf, flow of 4690802
+     - clock tree, setup repaired, hold repair not finished
+     - -15.2
+     - -1.41
+     - not finished
+     - not routed
+     - not routed
+     - not read
+     - closure_clock_tree.rst (244 failing endpoints, egress place flops worst)

@@ -201,13 +201,13 @@ Every figure rests on the SRAMs' typical-only views and is an estimate.
      - not routed
      - 14,288 um2 of cells, 55.5%
      - closure_clock_tree.rst (clock arrivals 441 to 537 ps, 1st to 99th percentile)
-   * - Closure: tree stage setup repair
+   * - Closure: tree stage
      - 666d6cf, flow of 4690802
-     - clock tree, setup repaired, hold repair not finished
-     - -15.2
-     - -1.41
-     - not finished
+     - clock tree, setup and hold repair (placement estimate)
+     - -23.8
+     - -0.15
+     - -52.1
      - not routed
      - not routed
      - not read
-     - closure_clock_tree.rst (244 failing endpoints, egress place flops worst)
+     - closure_clock_tree.rst (6,080 s; 14,845 um2 of cells, 56.1%)

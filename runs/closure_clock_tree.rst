@@ -128,13 +128,20 @@ and hold repair together. The worst endpoint is still an egress place flop::
           0*  | ... | -618.161 | -131733.4  | ... |   5245    | _179467_/D
        final  | ... |  -15.212 |   -1407.9  | ... |    244    | _179316_/D
 
-The hold repair that follows, with SS, TT and FF loaded, had run for 40 minutes from -91.8 ps when this record was
-written, so the stage has no final line. Nothing after it has run.
+The hold repair that follows, with SS, TT and FF loaded, took 3,105 s and stopped at -52.1 ps at FF (TNS -0.78 ns).
+The stage took 6,080 s in all, against 1,529 s for the old RTL's, and ends as below::
+
+    4_cts: 6080 s, setup WNS -23.8 ps TNS -150.1 ps (slow), hold WNS -52.1 ps TNS -778.7 ps (fast),
+           cells 14845 um2, utilization 56.1%
+
+The hold misses that are left run into the link SRAMs' write data (``u_bank_2.held_append_word[0][22]`` to
+``u_bank_2.u_link.u_macro``, -52.1 ps), whose clock pins are among the taps that still swing. Setup came out 8.6 ps
+worse than at the end of setup repair because of the hold buffers.
 
 What failed or went unchecked
 -----------------------------
 
-* Setup after the tree and its repair, global routing, the pre-route repair, detailed routing, the routed repair
+* Global routing, the pre-route repair, detailed routing, the routed repair
   stage, extraction, the wire correlation, the kit-update timing and sign-off were not run on this RTL.
 * The egress hold multiplexers cost about 136 ps on the bank multiplexer path at placement. A structure that keeps
   ``eg_ready`` off both the gate enables and that path has not been found.

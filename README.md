@@ -69,8 +69,8 @@ Open (each is in signoff/pending or runs/):
 - Setup misses by 95.9 ps and hold by 18.6 ps at sign-off, and 1,138 pins exceed the slew limit (RTL 346c00a). The
   flow now repairs hold with SS, TT and FF loaded, keeps 20% slew and capacitance margins, repairs on global-route
   wires before detailed routing, and runs the routed repair (flow/eco_routed.tcl) between detailed routing and
-  finishing. None of this has run past the clock tree yet, where setup repair reaches -15.2 ps on 244 endpoints on
-  the placement estimate (runs/closure_clock_tree.rst). A fanout bound of 24 made placement worse (-902 ps) and is
+  finishing. None of this has run past the clock tree yet, where the stage ends at -23.8 ps setup and -52.1 ps hold
+  on the placement estimate, with hold misses left at the link SRAMs' inputs (runs/closure_clock_tree.rst). A fanout bound of 24 made placement worse (-902 ps) and is
   not set.
 - The egress change took `eg_ready` off the gate enables, but its hold multiplexers sit on the bank multiplexer path,
   and the placed design is 136 ps worse there (-524.3 ps against -388 ps, runs/closure_clock_tree.rst).

@@ -211,3 +211,13 @@ Every figure rests on the SRAMs' typical-only views and is an estimate.
      - not routed
      - not read
      - closure_clock_tree.rst (6,080 s; 14,845 um2 of cells, 56.1%)
+   * - Closure: global route
+     - 666d6cf, flow of 4690802
+     - global route, before its repair
+     - -102.9
+     - -13.6
+     - -18.4
+     - none
+     - not routed in detail
+     - 14,845 um2 of cells, 56.1%
+     - closure_clock_tree.rst

@@ -138,10 +138,21 @@ The hold misses that are left run into the link SRAMs' write data (``u_bank_2.he
 ``u_bank_2.u_link.u_macro``, -52.1 ps), whose clock pins are among the taps that still swing. Setup came out 8.6 ps
 worse than at the end of setup repair because of the hold buffers.
 
+Global route
+------------
+
+The global route of the tree stage's database took 185 s with no overflow (25.9% of the track capacity used, M3 the
+fullest at 43.2%). On its wires the design reads -102.9 ps setup (TNS -13.6 ns) and -18.4 ps hold at FF::
+
+    5_1_global_route: 222 s, setup WNS -102.9 ps TNS -13630.6 ps (slow), hold WNS -18.4 ps TNS -92.9 ps (fast)
+
+The old RTL's global route read -146.0 ps (TNS -11.25 ns) and -53.6 ps hold at the same point. The repair at global
+route that follows was stopped with the session.
+
 What failed or went unchecked
 -----------------------------
 
-* Global routing, the pre-route repair, detailed routing, the routed repair
+* The repair at global route, the pre-route repair, detailed routing, the routed repair
   stage, extraction, the wire correlation, the kit-update timing and sign-off were not run on this RTL.
 * The egress hold multiplexers cost about 136 ps on the bank multiplexer path at placement. A structure that keeps
   ``eg_ready`` off both the gate enables and that path has not been found.

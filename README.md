@@ -70,7 +70,8 @@ Open (each is in signoff/pending or runs/):
   flow now repairs hold with SS, TT and FF loaded, keeps 20% slew and capacitance margins, repairs on global-route
   wires before detailed routing, and runs the routed repair (flow/eco_routed.tcl) between detailed routing and
   finishing. None of this has run past the clock tree yet, where the stage ends at -23.8 ps setup and -52.1 ps hold
-  on the placement estimate, with hold misses left at the link SRAMs' inputs (runs/closure_clock_tree.rst). A fanout bound of 24 made placement worse (-902 ps) and is
+  on the placement estimate, with hold misses left at the link SRAMs' inputs. Its global route has no overflow and reads -102.9 ps
+  setup and -18.4 ps hold, against -146.0 ps and -53.6 ps for the old RTL (runs/closure_clock_tree.rst). A fanout bound of 24 made placement worse (-902 ps) and is
   not set.
 - The egress change took `eg_ready` off the gate enables, but its hold multiplexers sit on the bank multiplexer path,
   and the placed design is 136 ps worse there (-524.3 ps against -388 ps, runs/closure_clock_tree.rst).

@@ -69,7 +69,7 @@ Open (each is in signoff/pending or runs/):
 - Setup misses by 95.9 ps and hold by 18.6 ps at sign-off, and 1,138 pins exceed the slew limit (RTL 346c00a). The
   flow now repairs hold with SS, TT and FF loaded, keeps 20% slew and capacitance margins, repairs on global-route
   wires before detailed routing, and runs the routed repair (flow/eco_routed.tcl) between detailed routing and
-  finishing. None of this has run past the clock tree yet, where the stage ends at -23.8 ps setup and -52.1 ps hold
+  finishing. This flow has run only up to global routing on the new RTL. The tree stage ends at -23.8 ps setup and -52.1 ps hold
   on the placement estimate, with hold misses left at the link SRAMs' inputs. Its global route has no overflow and reads -102.9 ps
   setup and -18.4 ps hold, against -146.0 ps and -53.6 ps for the old RTL (runs/closure_clock_tree.rst). A fanout bound of 24 made placement worse (-902 ps) and is
   not set.

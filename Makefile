@@ -59,5 +59,5 @@ wire_fit_case:
 	else grep FAIL $(QM_BUILD)/wire_fit_case.log; echo "wire_fit_case: wire_fit fails on a truncated file, as it should"; fi
 
 # Continuous integration
-ci: bench unit xcheck xcheck-case assert assert-case place check_floorplan check_floorplan_cases early
-	@echo "ci: 10 passed, 0 failed"
+ci: bench unit xcheck xcheck-case assert assert-case place check_floorplan check_floorplan_cases pin_order_case early
+	@echo "ci: 11 passed, 0 failed"

@@ -161,7 +161,7 @@ foreach channel $channels {
 # Cut rows under the halos and add taps and end caps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x $halo_x -halo_width_y $halo_y
 
-# Place the pins of one side evenly along a span, in name order, on the layer's tracks
+# Place the pins of one side evenly along a span, in the given order, on the layer's tracks
 proc place_side {side ports from to} {
   global pin_layer_horizontal pin_layer_vertical die_width die_height
   set count [llength $ports]
@@ -185,8 +185,49 @@ proc place_side {side ports from to} {
   }
 }
 
-# Sort the ports to their sides by name
-set ports_by_side {}
+# Read the pin order and check it against the sides of the setup
+proc read_pin_order {path} {
+  set order {}
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[llength $line] != 2} {
+      error "floorplan: $path: unreadable line '$line'"
+    }
+    lassign $line side entry
+    if {$side ni {west east north south}} {
+      error "floorplan: $path: unknown side '$side'"
+    }
+    if {[regexp {^(.+)\[([0-9]+):([0-9]+)\]$} $entry -> base low high]} {
+      for {set bit $low} {$bit <= $high} {incr bit} {
+        dict lappend order $side "$base\[$bit\]"
+      }
+    } else {
+      dict lappend order $side $entry
+    }
+  }
+  close $file
+  return $order
+}
+set pin_order_file flow/pin_order.txt
+if {[info exists ::env(QM_PIN_ORDER)]} {
+  set pin_order_file $::env(QM_PIN_ORDER)
+}
+set ports_by_side [read_pin_order $pin_order_file]
+
+# Every signal port once, on the side that the setup gives it
+set listed {}
+dict for {side names} $ports_by_side {
+  foreach name $names {
+    if {[dict exists $listed $name]} {
+      error "floorplan: port $name is listed twice in $pin_order_file"
+    }
+    dict set listed $name $side
+  }
+}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
     continue
@@ -203,22 +244,31 @@ foreach bterm [$block getBTerms] {
   if {$found eq ""} {
     error "floorplan: port $name has no side"
   }
-  dict lappend ports_by_side $found $name
+  if {![dict exists $listed $name]} {
+    error "floorplan: port $name is missing from $pin_order_file"
+  }
+  if {[dict get $listed $name] ne $found} {
+    error "floorplan: port $name is on the [dict get $listed $name] side in $pin_order_file, not $found"
+  }
+  dict unset listed $name
+}
+if {[dict size $listed] > 0} {
+  error "floorplan: $pin_order_file lists ports that the design lacks: [dict keys $listed]"
 }
 
 # Ingress and credits west, egress east, both along the middle band
 set band_low [expr {$core_margin + $data_height + $halo_y}]
 set band_high [expr {$core_margin + $north_y - $halo_y}]
-place_side west [lsort -dictionary [dict get $ports_by_side west]] $band_low $band_high
-place_side east [lsort -dictionary [dict get $ports_by_side east]] $band_low $band_high
+place_side west [dict get $ports_by_side west] $band_low $band_high
+place_side east [dict get $ports_by_side east] $band_low $band_high
 
 # Verdicts north over the west pin channel, beside the walker
 lassign [lindex $channels 0] x0 y0 x1 y1
-place_side north [lsort -dictionary [dict get $ports_by_side north]] [expr {$core_margin + $x0}] [expr {$core_margin + $x1}]
+place_side north [dict get $ports_by_side north] [expr {$core_margin + $x0}] [expr {$core_margin + $x1}]
 
 # AHB, clocks, resets and test south over the east pin channel
 lassign [lindex $channels 1] x0 y0 x1 y1
-place_side south [lsort -dictionary [dict get $ports_by_side south]] [expr {$core_margin + $x0}] [expr {$core_margin + $x1}]
+place_side south [dict get $ports_by_side south] [expr {$core_margin + $x0}] [expr {$core_margin + $x1}]
 
 # Swap in the scan flops ahead of placement, since they are larger
 swap_scan_flops

@@ -33,7 +33,7 @@ $(QM_BUILD)/hash/%.sha256: % qm_force
 	@mkdir -p $(@D)
 	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
 
-.PHONY: qm_force synth floorplan place cts global_route route eco eco_routed finish signoff clock_report clock_report_case qm_design check_floorplan check_floorplan_cases
+.PHONY: qm_force synth floorplan place cts global_route route eco eco_routed finish signoff clock_report clock_report_case qm_design check_floorplan check_floorplan_cases pin_order_case
 qm_force:
 
 qm_design:
@@ -62,7 +62,7 @@ $(QM_BUILD)/synth.v: $(call qm_hash,$(QM_FLOW_DESIGN) $(QM_RTL) $(QM_SETUP) flow
 	@mkdir -p $(QM_BUILD)/logs
 	YOSYS_MAX_THREADS=1 yosys -q -l $(QM_BUILD)/logs/1_synth.log -c flow/synthesis.tcl
 
-$(QM_BUILD)/2_1_floorplan.odb: $(call qm_hash,$(QM_BUILD)/synth.v $(QM_SETUP) $(QM_SDC) flow/floorplan.tcl flow/scan.tcl)
+$(QM_BUILD)/2_1_floorplan.odb: $(call qm_hash,$(QM_BUILD)/synth.v $(QM_SETUP) $(QM_SDC) flow/floorplan.tcl flow/pin_order.txt flow/scan.tcl)
 	@mkdir -p $(QM_BUILD)/logs
 	$(QM_OPENROAD) flow/floorplan.tcl
 
@@ -134,3 +134,11 @@ check_floorplan_cases: $(QM_BUILD)/3_place.odb
 	@echo "check_floorplan_cases: each bad input failed as expected"
 
 .DELETE_ON_ERROR:
+
+# Show the floorplan failing on a pin order that misses a port and puts one on the wrong side
+pin_order_case: $(QM_BUILD)/synth.v
+	@mkdir -p $(QM_BUILD)/cases/pin_order/logs $(QM_BUILD)/cases/pin_order/reports
+	@cp $< $(QM_BUILD)/cases/pin_order/synth.v
+	@if QM_BUILD=$(QM_BUILD)/cases/pin_order QM_PIN_ORDER=tests/cases/pin_order_bad.txt QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/floorplan.tcl > $(QM_BUILD)/cases/pin_order.log 2>&1; then \
+	  echo "pin_order_case: FAIL, the floorplan passed with tests/cases/pin_order_bad.txt"; exit 1; \
+	else grep "floorplan: port" $(QM_BUILD)/cases/pin_order.log; echo "pin_order_case: the floorplan fails on tests/cases/pin_order_bad.txt, as it should"; fi

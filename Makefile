@@ -10,6 +10,7 @@ all: place
 include flow/flow.mk
 include flow/scan.mk
 include eco/kit_update.mk
+include flow/handoff.mk
 
 # Protocol models, outside CI
 model:

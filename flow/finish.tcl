@@ -40,30 +40,6 @@ report_stage 6_final [expr {[clock seconds] - $stage_start}]
 # Draw the routed design without the power grid
 save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/6_final.png
 
-# Write a KLayout technology whose LEF paths are absolute, since relative ones count from the DEF's folder
-set lefs [list $tech_lef]
-foreach vt $vts {
-  lappend lefs $lef_dir/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
-}
-foreach master $macro_masters {
-  lappend lefs $lef_dir/$master.lef
-}
-set file [open $klayout_tech]
-set tech [read $file]
-close $file
-set lef_entries [join [lmap lef $lefs {string cat <lef-files> [file normalize $lef] </lef-files>}] ""]
-if {![regsub {<lef-files>.*</lef-files>} $tech $lef_entries tech]} {
-  error "finish: $klayout_tech has no LEF list"
-}
-set run_tech $build/klayout.lyt
-set file [open $run_tech w]
-puts -nonewline $file $tech
-close $file
-
-# Stream the DEF with the cells' layouts into the GDS; the fakeram macros have no layout in the kit
-set start [clock seconds]
-set ::env(GDS_ALLOW_EMPTY) $gds_allow_empty
-exec klayout -zz -rd design_name=$top -rd in_def=$build/final.def -rd in_files=[join $gds_libraries " "] \
-  -rd seal_file= -rd out_file=$build/final.gds -rd tech_file=$run_tech -rd layer_map= \
-  -r $::env(FLOW_HOME)/util/def2stream.py >& $build/logs/6_gds.log
-puts "finish: GDS took [expr {[clock seconds] - $start}] s, $build/final.gds"
+# Stream the DEF into the GDS
+source flow/stream.tcl
+stream_gds $build/final.def $build/final.gds $build $build/logs/6_gds.log

@@ -62,7 +62,7 @@ $(QM_BUILD)/synth.v: $(call qm_hash,$(QM_FLOW_DESIGN) $(QM_RTL) $(QM_SETUP) flow
 	@mkdir -p $(QM_BUILD)/logs
 	YOSYS_MAX_THREADS=1 yosys -q -l $(QM_BUILD)/logs/1_synth.log -c flow/synthesis.tcl
 
-$(QM_BUILD)/2_1_floorplan.odb: $(call qm_hash,$(QM_BUILD)/synth.v $(QM_SETUP) $(QM_SDC) flow/floorplan.tcl flow/pin_order.txt flow/scan.tcl)
+$(QM_BUILD)/2_1_floorplan.odb: $(call qm_hash,$(QM_BUILD)/synth.v $(QM_SETUP) $(QM_SDC) flow/floorplan.tcl flow/pin_order.tcl flow/pin_order.txt flow/scan.tcl)
 	@mkdir -p $(QM_BUILD)/logs
 	$(QM_OPENROAD) flow/floorplan.tcl
 
@@ -90,7 +90,7 @@ $(QM_BUILD)/5_4_eco_routed.odb: $(call qm_hash,$(QM_BUILD)/5_3_eco.odb $(QM_SETU
 	$(QM_OPENROAD) flow/eco_routed.tcl
 
 # The final database, DEF, parasitics and GDS come from one stage
-$(QM_BUILD)/final.odb $(QM_BUILD)/final.gds &: $(call qm_hash,$(QM_BUILD)/5_4_eco_routed.odb $(QM_SETUP) $(QM_SDC) flow/finish.tcl)
+$(QM_BUILD)/final.odb $(QM_BUILD)/final.gds &: $(call qm_hash,$(QM_BUILD)/5_4_eco_routed.odb $(QM_SETUP) $(QM_SDC) flow/finish.tcl flow/stream.tcl)
 	$(QM_OPENROAD) flow/finish.tcl
 
 # Skew and insertion delay of the register trees and the SLVT share, on the routed design

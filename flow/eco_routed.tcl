@@ -72,7 +72,24 @@ puts "eco_routed: incremental global route at [expr {[clock seconds] - $stage_st
 global_connect
 
 # Route the changed nets in detail, then extract
-detailed_route -output_drc $reports/5_4_drc.rpt -droute_end_iter $detailed_route_end_iteration -drc_report_iter_step 10 -verbose 1
+# A pin next to a moved cell can lose its access point (DRT-1231) while its net keeps its old wires; take those
+# wires off too and route again
+set attempts 0
+while {[catch {detailed_route -output_drc $reports/5_4_drc.rpt -droute_end_iter $detailed_route_end_iteration -drc_report_iter_step 10 -verbose 1} message]} {
+  incr attempts
+  if {$attempts > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error "eco_routed: detailed route failed: $message"
+  }
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco_routed: detailed route failed on $pin_name, which has no net: $message"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco_routed: $pin_name had no access point, wires of [$net getName] taken off, attempt [expr {$attempts + 1}]"
+}
 puts "eco_routed: detailed route at [expr {[clock seconds] - $stage_start}] s"
 write_db $build/5_4_eco_routed.odb
 define_process_corner -ext_model_index 0 X

@@ -51,8 +51,9 @@ proc mean_latency {clock pins} {
   return [expr {1e12 * $sum / [llength $pins]}]
 }
 
-# Report the spread of the registers on port paths, which sign-off holds within 5% of the period of their mean
-proc port_register_spread {clock patterns} {
+# Clock pins of the first registers behind some ports, with their database terminals
+set ::port_clock_iterms {}
+proc port_registers {patterns} {
   set block [ord::get_db_block]
   set pins {}
   set seen {}
@@ -82,7 +83,9 @@ proc port_register_spread {clock patterns} {
       }
       if {[regexp {^(SDFH|DFF)} [$master getName]]} {
         if {$direction eq "OUTPUT" || [[$iterm getMTerm] getName] eq "D"} {
-          dict set pins [sta::find_pin "[$inst getName]/CLK"] 1
+          set pin [sta::find_pin "[$inst getName]/CLK"]
+          dict set pins $pin 1
+          dict set ::port_clock_iterms $pin [$inst findITerm CLK]
         }
         continue
       }
@@ -93,7 +96,12 @@ proc port_register_spread {clock patterns} {
       }
     }
   }
-  set pins [dict keys $pins]
+  return [dict keys $pins]
+}
+
+# Report the spread of the registers on port paths, which sign-off holds within 5% of the period of their mean
+proc port_register_spread {clock patterns} {
+  set pins [port_registers $patterns]
   set mean [mean_latency $clock $pins]
   set low 1e9
   set high -1e9
@@ -172,6 +180,40 @@ dict for {name pins} $gates {
   puts [format "eco: %s on %s, %d registers, %.1f ps to %.1f ps with %d buffers" $name $clock [llength $pins] $start_latency $latency $count]
 }
 puts "eco: $added clock balance buffers"
+
+# Delay the port registers of each early clock net to the mean arrival of all registers, from which the port
+# budgets count; eg_ready's registers sat 67 ps early after the repair at global route and missed setup by 13 ps
+set clock_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[dict exists [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk]} {
+    lappend clock_pins $pin
+  }
+}
+set register_mean [mean_latency clk $clock_pins]
+set port_groups {}
+foreach pin [port_registers {in_* crd_* vd_* eg_*}] {
+  set net [[dict get $::port_clock_iterms $pin] getNet]
+  dict lappend port_groups [$net getName] $pin
+}
+set port_added 0
+dict for {net_name pins} $port_groups {
+  set latency [mean_latency clk $pins]
+  set start_latency $latency
+  set count 0
+  while {$register_mean - $latency > $clock_balance_tolerance && $count < $clock_balance_max_buffers} {
+    lassign [[[dict get $::port_clock_iterms [lindex $pins 0]] getInst] getLocation] x y
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins $pins \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name port_clock_delay_$port_added -net_name port_clock_net_$port_added
+    incr port_added
+    incr count
+    set latency [mean_latency clk $pins]
+  }
+  if {$count > 0} {
+    puts [format "eco: %d port registers on %s, %.1f ps to %.1f ps with %d buffers" [llength $pins] $net_name $start_latency $latency $count]
+  }
+}
+puts [format "eco: %d port clock delay buffers, register mean %.1f ps" $port_added $register_mean]
 
 port_register_spread clk {in_* crd_* vd_* eg_*}
 

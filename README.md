@@ -18,7 +18,8 @@ Each figure names its run. Unless the row says otherwise, the figures come from 
 SIGNOFF_FLAGS=--record` run from an empty build folder, on the RTL of commit 346c00a through the flow of commit
 19e23bf (runs/final_signoff.rst, runs/signoff.csv). The design is not signed off: the run ends in SIGNOFF FAIL on slack, clocks and electrical, and each
 of those misses now stands in signoff/pending. The RTL and flow have changed since for closure (below), and the
-changed design has been built only through the clock tree (runs/closure_clock_tree.rst), so no figure here is of it.
+changed design has been built only through the repair at global route (runs/closure_clock_tree.rst,
+runs/closure_routing.rst), so no figure here is of it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -56,7 +57,8 @@ Closed:
 ## RTL freeze
 
 The RTL is frozen at commit 346c00a, with `BANKS` = 8. At 52% starting utilization and a ratio of 1.5, the die is
-247.968 um wide and 371.520 um tall, 92,125 um2 (doc/specification.rst, Outline). From here on an RTL change needs a
+247.968 um wide and 371.520 um tall, 92,125 um2 (doc/specification.rst, Outline). The floorplan derives the width
+from the synthesized area, so the RTL of commit 666d6cf gives 247.914 um. From here on an RTL change needs a
 reason from a report, a review or a failing test.
 
 Commit 666d6cf changed the RTL for timing, each change citing its report line (doc/design_review.rst, Timing changes
@@ -69,10 +71,13 @@ Open (each is in signoff/pending or runs/):
 - Setup misses by 95.9 ps and hold by 18.6 ps at sign-off, and 1,138 pins exceed the slew limit (RTL 346c00a). The
   flow now repairs hold with SS, TT and FF loaded, keeps 20% slew and capacitance margins, repairs on global-route
   wires before detailed routing, and runs the routed repair (flow/eco_routed.tcl) between detailed routing and
-  finishing. This flow has run only up to global routing on the new RTL. The tree stage ends at -23.8 ps setup and -52.1 ps hold
-  on the placement estimate, with hold misses left at the link SRAMs' inputs. Its global route has no overflow and reads -102.9 ps
-  setup and -18.4 ps hold, against -146.0 ps and -53.6 ps for the old RTL (runs/closure_clock_tree.rst). A fanout bound of 24 made placement worse (-902 ps) and is
-  not set.
+  finishing. On the new RTL it has run through the repair at global route, which ends at -13.1 ps setup and +1.5 ps
+  hold on its own global route (runs/closure_routing.rst), against -73.8 ps and -0.9 ps for the old RTL. The
+  setup misses left there all start at `eg_ready`. A fresh global route of the same database reads about 30 ps
+  worse, so these figures carry that much noise.
+- No routed database of the new RTL exists. The one detailed route tried was stopped by the out-of-memory killer at
+  33 GB, beside other jobs (runs/closure_routing.rst). An empty-folder run of the current flow has reached the
+  repair at global route and continues from its build folder.
 - The egress change took `eg_ready` off the gate enables, but its hold multiplexers sit on the bank multiplexer path,
   and the placed design is 136 ps worse there (-524.3 ps against -388 ps, runs/closure_clock_tree.rst).
 - The tree stage now builds the register trees with the clock gates and SRAM clock pins off the net, and taps each
@@ -81,9 +86,14 @@ Open (each is in signoff/pending or runs/):
   taps do not settle. Skew and insertion delay have not been measured on a routed tree of this flow.
 - Four clock pins in the enqueue exceed the 60 ps clock slew at TT at the last sign-off; the cause is not traced.
 - The wire estimate has not been correlated with extraction on this flow (`make wire_correlation` is written and
-  tested on a small design), and the kit update's extra capacitance has not been timed on a routed database.
+  tested on a small design). The kit update's extra capacitance costs 33 ps of setup at global route before repair
+  (-102.9 ps to -135.6 ps, runs/closure_routing.rst), and it has not been timed on a routed database.
+- The die is 247.914 um wide, one site less than the outline of the RTL freeze (247.968 um), because the floorplan
+  still derives the width from the synthesized area, which grew with the RTL change. The area goal holds.
 - The kit update (`make kit_update`, eco/) bans 90 masters. The synthesized netlist holds 26,006 banned instances,
   5,693 of them of functions with no other drive. The ECO itself is not written.
+- `make handoff` writes and reads back every view, but it has run only on a global-route database with estimated
+  parasitics. The pins follow the committed pin order (flow/pin_order.txt), shown in doc/integration.rst.
 - The class choice needs 4,096 per-flow and 2,048 per-cell flags, and the design is about 100,000 cells against
   the estimate of 50,000 (doc/specification.rst, runs/queued_flow_placements.rst).
 
@@ -102,6 +112,8 @@ Verilog, Rumur (for `make model`) and the ASAP7 kit under `$FLOW_HOME/platforms/
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make global_route`, `make eco`, `make route`, `make eco_routed`, `make finish` | the flow stages, each restarting from the stage whose inputs changed; `eco` trims the gated clock branches and repairs on global-route wires before detailed routing, `route` routes globally and in detail, and `eco_routed` repairs on the extracted wires and reroutes the changed nets |
 | `make signoff` | builds to the GDS, runs every check of `signoff run signoff/queue_manager.toml`, then the floorplan check and the clock report; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make scan_flush`, `make scan_flush_case` | shifts a pattern through every scan chain of a database (`SCAN_DB`), and shows the flush failing on a broken chain |
+| `make handoff`, `make handoff_case` | writes the hand-off views (GDS, abstract LEF, netlist, SPEF at SS, TT and FF, the SDC of each mode, Liberty models at SS and FF) from `HANDOFF_DESIGN` and reads each back, and shows the read-back failing on a truncated model (doc/integration.rst) |
+| `make pin_order_case` | shows the floorplan failing on a pin order file that misses a port and puts one on the wrong side |
 | `make bench` | `signoff run signoff/queue_manager.toml --only lock,design,bench,coverage,mutants` |
 
 `make ci` took 46 minutes from a clean clone of commit 130d49f (mutants 12 of them). `make signoff` took about 5.5

@@ -221,3 +221,33 @@ Every figure rests on the SRAMs' typical-only views and is an estimate.
      - not routed in detail
      - 14,845 um2 of cells, 56.1%
      - closure_clock_tree.rst
+   * - Closure: repair at global route
+     - 666d6cf, flow of 3b4fc2a
+     - repair at global route (its own incremental route)
+     - -13.1
+     - -0.07
+     - +1.5
+     - none
+     - not routed in detail
+     - 14,916 um2 of cells, 56.2%
+     - closure_routing.rst (3,633 s)
+   * - Closure: kit-update capacitance
+     - 666d6cf, flow of 3b4fc2a
+     - global route, before its repair, with the kit update's layer RC
+     - -135.6
+     - -36.3
+     - -19.3
+     - none
+     - not routed in detail
+     - 14,845 um2 of cells, 56.1%
+     - closure_routing.rst (against -102.9, -13.6 and -18.4 with the kit's)
+   * - Closure: detailed route
+     - 666d6cf, flow of 3b4fc2a
+     - detailed route of the repaired database, stopped
+     - not read
+     - not read
+     - not read
+     - none
+     - 62,142 after the first pass; stopped by the out-of-memory killer at 33 GB
+     - 14,916 um2 of cells, 56.2%
+     - closure_routing.rst

@@ -62,6 +62,45 @@ module = "ahb_slave"
 text = ["default: begin"]
 reason = "the state register only ever holds the five named codes, so the default item of the next-state case, which returns an unused code to idle, is reached by no input"
 
+# Mutants
+# The survivors of the default draw below change nothing that a port rule of the specification can see, so no bench
+# run catches them. None has a [[mutants.keep]] entry, because that key takes every mutant of its module out of the
+# draw, and each of these modules has mutants that the bench catches.
+#
+# Survivor 94, rtl/dequeue.sv, append_found with class 4 always available. The select then loads start_valid high in
+# a queuing cycle in which no class can be served. The appended class always counts unless it is ready, not pending,
+# and its head starts in that cycle, so the next cycle is that head's check cycle. No packet starts in a check
+# cycle, and the select loads again in it. start_cell and start_class keep their values, so every output is the same
+# in every cycle.
+#
+# Survivor 103, rtl/dequeue.sv, active_cover without the verdict registers. A verdict accepted in cycle h was
+# presented in cycle h, so the presented register holds its flow in cycle h+1 and compares by flow alone. The packet
+# being sent in h+1 is covered there and keeps the cover in active_covered. A packet whose head is checked in h+1 or
+# later meets the presented, intake and verdict registers in the head check, which keeps the full compare, and is
+# skipped, so it never becomes the packet being sent. The verdict registers therefore add nothing to active_cover.
+#
+# Survivor 12, rtl/synchronizer.sv, the first stage of the host half's acknowledge synchronizer without its reset.
+# That stage then samples the clk half all through the host half's reset. After either reset the clk half leaves
+# reset first, because its reset synchronizers run on the faster clock, so its ready level is high and its toggle 0
+# when the host half leaves reset. The link therefore comes up one hclk cycle sooner, with the clk half out of reset
+# and equal toggles. The specification lets the AHB side answer ERROR or OKAY in the first ten hclk cycles after a
+# reset.
+#
+# Survivor 17, rtl/register_bridge_device.sv, device_ready stuck at 1. Both resets clear both bridge halves. A fall of
+# device_ready reaches the host half's access_done before the host half's own reset only when the clk half's reset
+# acts before the first hclk edge after the pin falls. That leaves a window of one hclk period less two clk periods
+# (none at exactly 400 and 800 MHz, 2 ps in the bench). An access that the clk half has already performed is then
+# answered OKAY instead of ERROR. That answer is decided in the hclk edge in which the host half's reset acts, so
+# both answers meet the specification's rule for an access in flight. Reset pulses shorter than the specification's
+# 10 ns would show the change. In test_mode the resets act at the next edges after the pins fall, and it makes no
+# difference.
+#
+# Survivor 26, rtl/enqueue.sv, no flow-table read with a first cell's write. The packet record then repeats the read
+# a cycle later, the fourth source of the specification's flow entry, and a packet whose entry is read can be queued
+# a cycle later (the buffer run's one-cell packet crosses the empty buffer in 10 cycles instead of 9). The read that it
+# adds for a discarded cell takes only an idle flow-table cycle and is not used. The specification bounds no such
+# latency, and every rate that the runs measure is still met with this mutant.
+
 # Clock-domain crossings of the register bridge and the resets
 [[crossing]]
 scheme = "synchroniser"

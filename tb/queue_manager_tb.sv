@@ -1038,14 +1038,16 @@ module queue_manager_tb;
   // Rates
 
   // Two-cell (or cells-long) packets at full rate after a backlog; mix 0 same-parity flows, 1 single class,
-  // 2 mixed flows and classes, 3 single flow
-  task automatic rate_window(int mix, int cells, int window, output real in_rate, output real eg_rate);
+  // 2 mixed flows and classes, 3 single flow. Without the backlog the egress stays open, so each packet can leave
+  // as soon as it is queued, and the dequeue's reads meet the enqueue's closing stages.
+  task automatic rate_window(int mix, int cells, int window, output real in_rate, output real eg_rate,
+                             input bit backlog = 1);
     int packets;
     longint in_start;
     longint eg_start;
     int flow;
     packets = (window + 700) / cells + 1;
-    set_eg_ready(0);
+    set_eg_ready(backlog ? 0 : 100);
     for (int i = 0; i < packets; i++) begin
       case (mix)
         0: flow = 2 * (i % 200) + 2;
@@ -1055,7 +1057,7 @@ module queue_manager_tb;
       endcase
       void'(send(flow, mix == 1 ? 3 : mix == 3 ? 4 : flow % 8, cells));
     end
-    wait_cycles(200);
+    if (backlog) wait_cycles(200);
     set_eg_ready(100);
     wait_cycles(100);
     in_start = in_count;

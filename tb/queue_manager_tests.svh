@@ -1074,6 +1074,8 @@
   task automatic review_9();
     real in_rate;
     real eg_rate;
+    int open_mixes[2] = '{3, 0};
+    string open_names[2] = '{"one flow", "same-parity flows"};
     longint base;
     longint start;
     note("review finding 9: walks under two-cell traffic at full rate");
@@ -1108,6 +1110,21 @@
     note($sformatf("review finding 9: one-cell packets, %0.4f in and %0.4f out per cycle", in_rate, eg_rate));
     if (in_rate < 0.499 || eg_rate < 0.499) fail($sformatf("review finding 9: one-cell packets at %0.4f in, %0.4f out per cycle, below one every two cycles", in_rate, eg_rate));
     check_at_rest("review finding 9, one-cell packets");
+
+    // One flow, then flows of one flow-table macro, with the egress open from the start
+    // Each packet then starts in the cycle after its queuing, the first cycle in which the next packet of a single
+    // flow has the entry of the packet ahead. That packet's descriptor write must not wait for the entry, or it meets
+    // the start's descriptor read in every packet.
+    foreach (open_mixes[k]) begin
+      rate_window(open_mixes[k], 1, 1000, in_rate, eg_rate, 0);
+      note($sformatf("review finding 9: one-cell packets of %s with the egress open, %0.4f in and %0.4f out per cycle",
+                     open_names[k], in_rate, eg_rate));
+      if (in_rate < 0.499 || eg_rate < 0.499) begin
+        fail($sformatf("review finding 9: one-cell packets of %s with the egress open at %0.4f in, %0.4f out per cycle, below one every two cycles",
+                       open_names[k], in_rate, eg_rate));
+      end
+      check_at_rest("review finding 9, one-cell packets with the egress open");
+    end
   endtask
 
   // Finding 10: a class change in mid-flow, then enough verdicts to wrap the epoch
@@ -1176,6 +1193,7 @@
     case_10();
     case_11();
     case_12();
+    append_pairs();
   endtask
 
   // Case 1: a verdict at each offset around the queuing of a packet, then a walk of the new chain
@@ -1536,4 +1554,26 @@
       end
     end
     check_at_rest("second review case 12");
+  endtask
+
+  // Appends to two class tails of one bank in back-to-back cycles
+  // Every class holds a backlog that the egress drains at half rate, so each queuing appends to a class tail. A
+  // verdict on an idle flow every fourth cycle holds the queuing for the two cycles of its intake, and the packets
+  // that wait behind it are queued in the next two cycles. When both old tails lie in one bank, the second append
+  // takes that bank's second append entry, often while the dequeue or the enqueue holds the link macro. The stream
+  // is long enough that every bank's second entry is taken several times.
+  task automatic append_pairs();
+    longint start;
+    note("appends in back-to-back cycles behind verdict intakes, with every class backed up");
+    set_eg_ready(0);
+    for (int i = 0; i < 192; i++) void'(send(12'h6C0 + i % 8, i % 8, 8));
+    wait_ingress_idle();
+    set_eg_ready(50);
+    start = cycle;
+    for (int i = 0; i < 3000; i++) void'(send(12'h680 + $urandom_range(31), $urandom_range(7), 1));
+    for (int i = 0; i < 1500; i++) verdict(12'hF00 + i % 64, start + 4 + 4 * i);
+    wait_ingress_idle();
+    wait_verdicts_idle();
+    note($sformatf("appends behind verdict intakes: 3000 packets accepted in %0d cycles", cycle - start));
+    check_at_rest("appends in back-to-back cycles");
   endtask

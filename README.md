@@ -65,7 +65,7 @@ Commit 666d6cf changed the RTL for timing, each change citing its report line (d
 at closure). The flag read of `queued_flows` takes a one-hot group select of 64 flops, loaded with the packet
 record, because the record's flow index set the worst path at sign-off. The egress places sit behind one gate opened
 by a registered condition, and `eg_ready` steers only their hold multiplexers, because it reached two gate enables.
-All testbench runs, coverage and mutants pass on it (mutants 26 of 30, 17 of 20 in control logic).
+All testbench runs, coverage and mutants pass on it. With the append-pair and open-egress cases added to the cases and review runs, mutants reach 27 of 30 and 18 of 20 in control logic (`make bench`). The five survivors are explained in signoff/queue_manager.toml: two change nothing at the ports, and three change only what the specification leaves free (the AHB answer in the first ten hclk cycles after a reset, and one cycle of latency through an empty buffer).
 
 Open (each is in signoff/pending or runs/):
 - Setup misses by 95.9 ps and hold by 18.6 ps at sign-off, and 1,138 pins exceed the slew limit (RTL 346c00a). The

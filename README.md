@@ -116,7 +116,7 @@ Verilog, Rumur (for `make model`) and the ASAP7 kit under `$FLOW_HOME/platforms/
 | `make pin_order_case` | shows the floorplan failing on a pin order file that misses a port and puts one on the wrong side |
 | `make bench` | `signoff run signoff/queue_manager.toml --only lock,design,bench,coverage,mutants` |
 
-`make ci` took 46 minutes from a clean clone of commit 130d49f (mutants 12 of them). `make signoff` took about 5.5
+`make -j 4 ci SIGNOFF_CORES=6` took 39 minutes (2,333 s) in the CI run of commit 8414ea0, against an aim of 20. The function checks run beside synthesis and placement, and the global placement of about 100,000 cells alone takes 27 minutes at four threads, so the aim is not met. `make signoff` took about 5.5
 hours from an empty build folder: 120 minutes of detailed routing at a 32 GB peak, and 101 minutes of checks. Each stage
 runs at a fixed thread count (four through placement, eight for detailed routing, six for the rest), because a stage
 repeats exactly only at a fixed count. Run no other detailed route or sign-off run beside a detailed route on a 48 GB

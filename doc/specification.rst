@@ -1282,24 +1282,26 @@ Pins
      - Layers
    * - west
      - ingress, credits
-     - 296
-     - M4 and M6
+     - 295
+     - M4
    * - north
      - verdicts
      - 14
-     - M5 and M7
+     - M5
    * - east
      - egress
      - 283
-     - M4 and M6
+     - M4
    * - south
      - AHB-Lite (86), clocks, resets, ``scan_en``, ``test_mode``, scan ports (22)
      - 108
-     - M5 and M7
+     - M5
 
-Pins are spread in bus order along their edge. The west and east pins lie along the middle band next to the ingress
-and egress registers, where 296 pins on two layers over 182 um leave about 1.2 um per pin on each layer. The verdict
-pins lie above the walker. The south pins cross the south data row on M5 and M7, which the macros do not block.
+Pins are placed in the order of the pin order file (flow/pin_order.txt), which lists each edge's ports and buses
+from its south or west end, and the floorplan stops on a port that the file misses or puts on another edge. The west
+and east pins lie along the middle band next to the ingress and egress registers, where 295 pins on M4 over 182 um
+leave about 0.6 um per pin. The verdict pins lie above the walker. The south pins cross the south data row on M5,
+which the macros do not block.
 
 Power
 -----

@@ -19,6 +19,9 @@ to another Vt) and hold with 401 buffers, then legalized and rerouted incrementa
     5_2_global_repair: 3633 s, setup WNS -13.1 ps TNS -67.9 ps (slow), hold WNS 1.5 ps TNS 0.0 ps (fast),
                        cells 14916 um2, utilization 56.2%
 
+The empty-folder run of commit 3b4fc2a, on its own global route, reached the same point at -7.3 ps setup and
++7.8 ps hold after 4,604 s (its global route read -114.4 ps and -12.9 ps before repair).
+
 The worst setup endpoint at the end of setup repair was ``u_dequeue.eg_valid``. The old RTL's repair at the same
 point ended at -73.8 ps setup and -0.9 ps hold (runs/final_signoff.rst).
 

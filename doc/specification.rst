@@ -1313,6 +1313,63 @@ The macros draw 8 x 4 mW + 3 x 2.5 mW + 8 x 1 mW = 47.5 mW. Static IR drop must 
 18.9 mV at 0.63 V. The block is signed off flat as one level, so this whole share belongs to it.
 
 
+Kit update ECO
+==============
+
+The late kit update bans the weakest drive of every AOI, OAI and majority function in each Vt, and raises wire
+capacitance by 10% on M1 to M3 and by 6% on M4 to M7. The frozen design is not rebuilt for it. An ECO turns the
+frozen design's final routed database into one that holds no banned cell and meets the targets of this specification
+at the new capacitance, with every macro, pin and the outline where they were.
+
+``make kit_update`` writes the changed copy of the kit under ``kit_update/`` in the build folder: the extraction rules
+and the layer RC with the new capacitance, the banned cells with their don't-use file, and a replacement for each
+banned cell. A banned cell whose function keeps a stronger drive takes the weakest one that remains (AOI21xp33
+becomes AOI21xp5). The 21 functions that have a single drive are rebuilt from two allowed cells of the same Vt, for
+example OAI311 as an OR3 into a NAND3. The script finds these networks from the Liberty functions of the allowed
+cells and checks the truth table of every network that it writes against the banned cell's own function.
+
+``make eco_kit`` runs the stages below on a copy of ``final.odb`` and then prints the ECO's counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Stage
+     - Script
+     - Result under ``eco/``
+   * - start
+     - ``eco/kit_eco_start.tcl``
+     - ``start.spef``, the frozen design extracted with the changed rules, and its timing
+   * - replacement and repair
+     - ``eco/kit_eco.tcl``
+     - ``kit_eco_repair.odb``
+   * - routing of the changed nets
+     - ``eco/kit_eco_route.tcl``
+     - ``kit_eco_route.odb``
+   * - fill and layout stream
+     - ``eco/kit_eco_finish.tcl``
+     - ``final.odb``, ``final.def``, ``final.spef`` and ``final.gds``
+
+Each rebuilt instance takes the network variant whose inner cell reads the inputs with the most setup slack, so that
+its critical inputs stay one stage from the output. New and resized cells are legalized with every unchanged cell
+locked. Slew, capacitance, setup and hold are then repaired with SS, TT and FF loaded. The repairs may resize only the
+cells that the ECO has put in and add buffers, while every unchanged cell is kept as it is. The drivers of clock nets
+whose register pins exceed the clock slew limit at TT are upsized. Unchanged nets keep their wires and their extracted
+parasitics, changed nets are estimated with the new layer RC, and only the changed nets are routed again.
+
+The ECO may change every banned instance and at most 3% of the frozen design's other instances. A cell that the ECO
+adds to rebuild a banned instance is named ``kit_replace_<instance>_<n>`` and counts with that instance's change,
+provided that the instance was banned in the frozen design and is gone from the ECO. Every other added, removed,
+resized or moved instance counts against the 3%.
+
+The ECO changes no function. Its sign-off configuration keeps the frozen design's synthesized netlist as the
+reference, so sign-off's equivalence check compares the ECO's netlist with it register by register, and each rebuilt
+cell lies inside the fan-in cone of a register that keeps its name. The configuration's ``[frozen]`` table keeps the
+ports, pin shapes, pin order and outline. It does not keep the logic, which admits only sizes, buffers, inverter
+pairs, cloned gates and swaps of like pins, nor the placement, because the rebuilt and resized cells move.
+``eco/count_banned.tcl`` checks instead that no macro moved.
+
+
 Protocol models
 ===============
 

@@ -1,7 +1,11 @@
 # Banned and changed instance count
 
-# Limits: no banned instance left, and changes to at most 3% of the start's other instances
+# Limits: no banned instance left, no macro moved, and changes to at most 3% of the start's other instances
+# A cell named kit_replace_NAME_N rebuilds the banned instance NAME, and counts with that instance's change when NAME
+# was a banned instance of the start and is gone from the ECO; any other added, removed, resized or moved instance
+# counts against the 3%.
 set changed_share_limit 0.03
+set replacement_name {^kit_replace_(.+)_[0-9]+$}
 
 # Read the inputs
 foreach name {BANNED_LIST ECO_DESIGN} {
@@ -42,12 +46,35 @@ if {[dict size $banned] == 0} {
 }
 puts "count_banned: [dict size $banned] banned masters from $::env(BANNED_LIST)"
 
-# Keep the instances with a signal pin, by name
+# Keep the instances with a signal pin, by name, and the wire of each signal net
 # Fillers, taps and decaps have none; the ECO takes out and puts back the fill, so they are not counted.
+# A wire is compared by a checksum of its path codes and points.
 proc read_instances {path} {
   set database [odb::dbDatabase_create]
   odb::read_db $database $path
   set block [[$database getChip] getBlock]
+  set decoder [odb::dbWireDecoder]
+  set wires [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      dict set wires [$net getName] none
+      continue
+    }
+    $decoder begin $wire
+    set path_items {}
+    while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      lappend path_items $code
+      if {$code == $odb::dbWireDecoder_POINT || $code == $odb::dbWireDecoder_POINT_EXT} {
+        lappend path_items [$decoder getPoint]
+      }
+    }
+    dict set wires [$net getName] [zlib crc32 $path_items]
+  }
+  set ::wires($path) $wires
   set signal_masters [dict create]
   set instances [dict create]
   foreach inst [$block getInsts] {
@@ -64,14 +91,7 @@ proc read_instances {path} {
       dict set signal_masters $master_name $signal
     }
     if {[dict get $signal_masters $master_name]} {
-      set nets {}
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          lappend nets [$net getName]
-        }
-      }
-      dict set instances [$inst getName] [list $master_name {*}[$inst getLocation] [$inst getOrient] [$master isBlock] $nets]
+      dict set instances [$inst getName] [list $master_name {*}[$inst getLocation] [$inst getOrient] [$master isBlock]]
     }
   }
   puts "count_banned: read $path, [dict size $instances] instances with signal pins"
@@ -107,64 +127,85 @@ if {$start_design ne ""} {
   set start [read_instances $start_design]
   set start_banned 0
   set others 0
-  set changes [dict create added 0 removed 0 resized 0 moved 0]
-  set banned_changed 0
-  set banned_nets [dict create]
-  set macros_moved 0
+  set changes [dict create]
+  foreach kind {banned others} {
+    foreach figure {cells_added cells_removed cells_resized cells_moved} {
+      dict set changes $kind $figure 0
+    }
+  }
+  set macros_changed {}
   dict for {name record} $start {
     lassign $record master x y orient is_block
-    set was_banned [dict exists $banned $master]
-    if {$was_banned} {
+    set kind [expr {[dict exists $banned $master] ? "banned" : "others"}]
+    if {$kind eq "banned"} {
       incr start_banned
     } else {
       incr others
     }
     if {![dict exists $eco $name]} {
-      set change removed
+      set figure cells_removed
     } else {
       lassign [dict get $eco $name] new_master new_x new_y new_orient
       if {$new_master ne $master} {
-        set change resized
+        set figure cells_resized
       } elseif {$new_x != $x || $new_y != $y || $new_orient ne $orient} {
-        set change moved
-        if {$is_block} {
-          incr macros_moved
-        }
+        set figure cells_moved
       } else {
         continue
       }
     }
-    if {$was_banned} {
-      incr banned_changed
-      foreach net [lindex $record 5] {
-        dict set banned_nets $net 1
-      }
-    } else {
-      dict incr changes $change
+    if {$is_block} {
+      lappend macros_changed $name
+    }
+    dict set changes $kind $figure [expr {[dict get $changes $kind $figure] + 1}]
+  }
+
+  # Count an added cell with its banned instance's change only where that instance was banned and is gone
+  set rebuilt [dict create]
+  dict for {name record} $eco {
+    if {[dict exists $start $name]} {
+      continue
+    }
+    set kind others
+    if {[regexp $replacement_name $name -> replaced] && [dict exists $start $replaced] && ![dict exists $eco $replaced] \
+      && [dict exists $banned [lindex [dict get $start $replaced] 0]]} {
+      set kind banned
+      dict set rebuilt $replaced 1
+    }
+    dict set changes $kind cells_added [expr {[dict get $changes $kind cells_added] + 1}]
+  }
+
+  # Count the signal nets whose wire differs from the start's, new and removed nets included
+  set start_wires $::wires($start_design)
+  set eco_wires $::wires($eco_design)
+  set rerouted 0
+  dict for {name wire} $eco_wires {
+    if {![dict exists $start_wires $name] || [dict get $start_wires $name] ne $wire} {
+      incr rerouted
+    }
+  }
+  dict for {name wire} $start_wires {
+    if {![dict exists $eco_wires $name]} {
+      incr rerouted
     }
   }
 
-  # Count every added instance as a change, and show how many of them sit on a changed banned instance's net
-  set added_at_banned 0
-  dict for {name record} $eco {
-    if {![dict exists $start $name]} {
-      dict incr changes added
-      foreach net [lindex $record 5] {
-        if {[dict exists $banned_nets $net]} {
-          incr added_at_banned
-          break
-        }
-      }
-    }
+  # Print each figure under sign-off's name, split into the banned change and the others
+  puts "count_banned: start has $start_banned banned and $others other instances; [dict size $rebuilt] banned instances rebuilt from named cells"
+  puts [format "count_banned: %-14s %8s %8s %8s" figure all banned others]
+  set changed 0
+  foreach figure {cells_added cells_removed cells_resized cells_moved} {
+    set banned_count [dict get $changes banned $figure]
+    set other_count [dict get $changes others $figure]
+    incr changed $other_count
+    puts [format "count_banned: %-14s %8d %8d %8d" $figure [expr {$banned_count + $other_count}] $banned_count $other_count]
   }
-  set changed [tcl::mathop::+ {*}[dict values $changes]]
+  puts [format "count_banned: %-14s %8d" nets_rerouted $rerouted]
+  result macros [expr {[llength $macros_changed] == 0}] "[llength $macros_changed] macros moved, resized or removed [lrange $macros_changed 0 9]"
   set share [expr {$others > 0 ? double($changed) / $others : 1.0}]
-  puts "count_banned: start has $start_banned banned and $others other instances; $banned_changed banned instances changed"
-  puts "count_banned: $added_at_banned of the added instances connect to a net of a changed banned instance"
-  puts "count_banned: macros moved $macros_moved"
   result changed [expr {$share <= $changed_share_limit}] [format "%d other instances changed (added %d, removed %d, resized %d, moved %d), %.2f%% of %d against %.0f%%" \
-    $changed [dict get $changes added] [dict get $changes removed] [dict get $changes resized] [dict get $changes moved] \
-    [expr {100 * $share}] $others [expr {100 * $changed_share_limit}]]
+    $changed [dict get $changes others cells_added] [dict get $changes others cells_removed] [dict get $changes others cells_resized] \
+    [dict get $changes others cells_moved] [expr {100 * $share}] $others [expr {100 * $changed_share_limit}]]
 }
 
 # Give the verdict

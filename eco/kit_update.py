@@ -4,6 +4,7 @@
 import argparse
 import collections
 import gzip
+import itertools
 import multiprocessing
 import os
 import re
@@ -534,8 +535,8 @@ def drive_value(drive):
     return float(drive[1:].replace("p", "."))
 
 
-# Banned cells
-def find_banned(liberty_files, threads):
+# Cells of every Liberty file, by name and corner
+def read_cells(liberty_files, threads):
     report(f"reading {len(liberty_files)} Liberty files on {threads} processes")
     cells = {}
     with multiprocessing.Pool(threads) as pool:
@@ -563,6 +564,12 @@ def find_banned(liberty_files, threads):
         if by_corner[corner] != names:
             missing = sorted(names - by_corner[corner])[:5]
             raise KitError(f"corner {corner} lacks cells such as {', '.join(missing)}")
+    return cells
+
+
+# Banned cells
+def find_banned(cells):
+    names = {name for name, _ in cells}
 
     # Group by Vt and function, with the function from the first corner's Liberty
     functions = collections.defaultdict(list)
@@ -620,6 +627,287 @@ def find_banned(liberty_files, threads):
     return banned
 
 
+# Replacements of the banned cells
+# Buffers and delay cells add nothing to a network, and clock inverters and tie cells serve elsewhere
+REPLACEMENT_EXCLUDED = re.compile(r"^(BUF|HB|CKINV|TIE)")
+
+# Pin orders are searched for cells of up to this many inputs; larger cells match only in their own order
+PERMUTED_INPUTS_MAX = 6
+NETWORK_CELLS_MAX = 3
+VARIANTS_MAX = 6
+NETWORK_LINE = re.compile(r"^network (\S+)((?: [A-Za-z0-9_]+:[A-Za-z0-9_=,]+)+)$")
+SWAP_LINE = re.compile(r"^swap (\S+) (\S+)$")
+
+
+def single_output_functions(cells):
+    """Inputs, output pin and truth table of every combinational cell with one output, at the first corner."""
+    functions = {}
+    for (name, corner), cell in cells.items():
+        if corner != CORNERS[0]:
+            continue
+        key = function_key(cell, f"{cell['path']}: cell {name}")
+        if key is None or len(key[1]) != 1 or not key[0]:
+            continue
+        inputs, ((output, table),) = key
+        functions[name] = (inputs, output, table)
+    return functions
+
+
+def permuted(table, size, order):
+    """The table with input order[k] of the cell taken from position k."""
+    result = 0
+    for pattern in range(1 << size):
+        cell_pattern = 0
+        for position in range(size):
+            if pattern >> position & 1:
+                cell_pattern |= 1 << order[position]
+        if table >> cell_pattern & 1:
+            result |= 1 << pattern
+    return result
+
+
+class CellLibrary:
+    """The allowed cells of one Vt, found by truth table in any pin order."""
+
+    def __init__(self, cells, functions, vt, banned_names):
+        chosen = {}
+        for name, (inputs, output, table) in functions.items():
+            cell = cells[(name, CORNERS[0])]
+            if cell["vt"] != vt or name in banned_names or REPLACEMENT_EXCLUDED.match(name):
+                continue
+            # Take the smallest cell of each function, and of those the strongest; the ECO resizes it where timing needs
+            rank = (cell["area"], max(cell["rise_ohms"], cell["fall_ohms"]), name)
+            if (len(inputs), table) not in chosen or rank < chosen[(len(inputs), table)][0]:
+                chosen[(len(inputs), table)] = (rank, name)
+        self.area = {}
+        self.by_table = {}
+        for (size, table), (rank, name) in chosen.items():
+            self.area[name] = rank[0]
+            inputs, output, _ = functions[name]
+            orders = itertools.permutations(range(size)) if size <= PERMUTED_INPUTS_MAX else [tuple(range(size))]
+            for order in orders:
+                self.by_table.setdefault((size, permuted(table, size, order)), (name, tuple(inputs[k] for k in order), output))
+
+    def find(self, size, table):
+        return self.by_table.get((size, table))
+
+
+def cofactor_columns(size, table, inner):
+    """Truth tables over the inner positions, one for each pattern of the other positions."""
+    outer = [position for position in range(size) if position not in inner]
+    columns = []
+    for pattern in range(1 << len(outer)):
+        base = sum(1 << outer[bit] for bit in range(len(outer)) if pattern >> bit & 1)
+        column = 0
+        for inner_pattern in range(1 << len(inner)):
+            full = base | sum(1 << inner[bit] for bit in range(len(inner)) if inner_pattern >> bit & 1)
+            if table >> full & 1:
+                column |= 1 << inner_pattern
+        columns.append(column)
+    return outer, columns
+
+
+def compose(inner, outer, inner_network, outer_network):
+    """One network from an inner one and an outer one whose last input is the inner output."""
+    nets = 1 + max((signal[1] for cell in inner_network for signal in [cell[3], *(s for _, s in cell[1])] if signal[0] == "net"), default=-1)
+    link = ("net", nets)
+
+    def moved(signal, inputs, offset, output):
+        if signal[0] == "input":
+            return inputs[signal[1]]
+        if signal[0] == "net":
+            return ("net", signal[1] + offset)
+        return output
+
+    result = []
+    for network, inputs, offset, output in ((inner_network, [("input", p) for p in inner], 0, link),
+                                            (outer_network, [("input", p) for p in outer] + [link], nets + 1, ("output", 0))):
+        for name, bindings, output_pin, signal in network:
+            result.append((name, tuple((pin, moved(s, inputs, offset, output)) for pin, s in bindings), output_pin,
+                           moved(signal, inputs, offset, output)))
+    return tuple(result)
+
+
+def decompose(library, size, table, budget, memo):
+    """Networks of at most budget cells that compute the table, all with the fewest cells found."""
+    key = (size, table, budget)
+    if key in memo:
+        return memo[key]
+    found = []
+    match = library.find(size, table)
+    if match:
+        name, pins, output_pin = match
+        found.append(((name, tuple((pin, ("input", position)) for position, pin in enumerate(pins)), output_pin, ("output", 0)),))
+    if budget > 1:
+        # Split off an inner function of some inputs wherever the table reads it, or its complement, as one input
+        for inner_size in range(2, size + 1):
+            for inner in itertools.combinations(range(size), inner_size):
+                outer, columns = cofactor_columns(size, table, inner)
+                full = (1 << (1 << inner_size)) - 1
+                varying = [column for column in columns if column not in (0, full)]
+                if not varying or any(column not in (varying[0], varying[0] ^ full) for column in varying):
+                    continue
+                for inner_table in (varying[0], varying[0] ^ full):
+                    outer_table = 0
+                    for pattern in range(1 << (len(outer) + 1)):
+                        column = columns[pattern & ((1 << len(outer)) - 1)]
+                        linked = pattern >> len(outer) == 1
+                        value = column == full if column in (0, full) else linked == (column == inner_table)
+                        outer_table |= value << pattern
+                    if not outer and outer_table == 0b10:
+                        continue
+                    # An inner function of every input is the complement behind an inverter and must be one cell
+                    inner_budget = 1 if inner_size == size else budget - 1
+                    for inner_network in decompose(library, inner_size, inner_table, inner_budget, memo):
+                        for outer_network in decompose(library, len(outer) + 1, outer_table, budget - len(inner_network), memo):
+                            found.append(compose(inner, outer, inner_network, outer_network))
+    fewest = min((len(network) for network in found), default=0)
+    memo[key] = [network for network in found if len(network) == fewest]
+    return memo[key]
+
+
+def named_network(network, inputs, output):
+    """Cells with each pin bound to a banned cell's pin or to an inner net n0, n1 and so on."""
+    def name(signal):
+        return inputs[signal[1]] if signal[0] == "input" else f"n{signal[1]}" if signal[0] == "net" else output
+    return [(master, [(pin, name(signal)) for pin, signal in bindings] + [(output_pin, name(signal))])
+            for master, bindings, output_pin, signal in network]
+
+
+def network_table(cells_of_network, inputs, output, functions, where):
+    """Truth table of a named network from its cells' own functions, after checking how it is wired."""
+    driven = set(inputs)
+    used = set()
+    for position, (master, bindings) in enumerate(cells_of_network):
+        if master not in functions:
+            raise KitError(f"{where}: {master} is no combinational cell with one output")
+        cell_inputs, cell_output, _ = functions[master]
+        pins = [pin for pin, _ in bindings]
+        if sorted(pins) != sorted([*cell_inputs, cell_output]) or len(set(pins)) != len(pins):
+            raise KitError(f"{where}: {master} needs the pins {', '.join(cell_inputs)} and {cell_output}, given {', '.join(pins)}")
+        for pin, signal in bindings:
+            if pin == cell_output:
+                last = position == len(cells_of_network) - 1
+                if signal in driven or (signal == output) != last or (not last and not re.fullmatch(r"n\d+", signal)):
+                    raise KitError(f"{where}: {master}/{pin} drives {signal}, which must be a new inner net, or {output} for the last cell")
+                driven.add(signal)
+            elif signal not in driven:
+                raise KitError(f"{where}: {master}/{pin} reads {signal}, which is no input and no earlier cell's output")
+            else:
+                used.add(signal)
+    unread = sorted(signal for signal in driven - used - {output} if signal not in inputs)
+    if unread or output not in driven:
+        raise KitError(f"{where}: inner nets {', '.join(unread)} are never read, or {output} is not driven")
+    table = 0
+    for pattern in range(1 << len(inputs)):
+        values = {name: pattern >> k & 1 for k, name in enumerate(inputs)}
+        for master, bindings in cells_of_network:
+            cell_inputs, cell_output, cell_table = functions[master]
+            binding = dict(bindings)
+            index = sum(values[binding[pin]] << k for k, pin in enumerate(cell_inputs))
+            values[binding[cell_output]] = cell_table >> index & 1
+        table |= values[output] << pattern
+    return table
+
+
+def check_replacement(line, where, cells, functions, banned_names):
+    """Check one line of the replacement file and return (banned cell, kind, cells); a wrong function stops the script."""
+    swap = SWAP_LINE.match(line)
+    network = NETWORK_LINE.match(line)
+    if not swap and not network:
+        raise KitError(f"{where}: cannot parse '{line}'")
+    banned_name = (swap or network)[1]
+    if banned_name not in banned_names or banned_name not in functions:
+        raise KitError(f"{where}: {banned_name} is not a banned cell with one output")
+    inputs, output, table = functions[banned_name]
+    if swap:
+        cells_of_network = [(swap[2], [(pin, pin) for pin in [*inputs, output]])]
+    else:
+        cells_of_network = []
+        for item in network[2].split():
+            master, _, pins = item.partition(":")
+            cells_of_network.append((master, [tuple(binding.split("=", 1)) for binding in pins.split(",")]))
+    for master, bindings in cells_of_network:
+        if master in banned_names:
+            raise KitError(f"{where}: {master} is banned itself")
+        if master in functions and cells[(master, CORNERS[0])]["vt"] != cells[(banned_name, CORNERS[0])]["vt"]:
+            raise KitError(f"{where}: {master} is not of the Vt of {banned_name}")
+        if any(len(binding) != 2 for binding in bindings):
+            raise KitError(f"{where}: {master} has a pin binding without '='")
+    if swap and (swap[2] not in functions or functions[swap[2]][:2] != (inputs, output)):
+        raise KitError(f"{where}: {swap[2]} does not have the pins of {banned_name}")
+    computed = network_table(cells_of_network, inputs, output, functions, where)
+    if computed != table:
+        wrong = next(pattern for pattern in range(1 << len(inputs)) if (computed ^ table) >> pattern & 1)
+        values = ", ".join(f"{name}={wrong >> k & 1}" for k, name in enumerate(inputs))
+        raise KitError(f"{where}: the replacement of {banned_name} gives {output}={computed >> wrong & 1} at {values}, "
+                       f"where the Liberty function gives {table >> wrong & 1}")
+    return banned_name, "swap" if swap else "network", [master for master, _ in cells_of_network]
+
+
+def find_replacements(cells, banned):
+    """The next drive for a banned cell that keeps one, else the smallest networks of allowed cells, several variants."""
+    functions = single_output_functions(cells)
+    banned_names = {cell["name"] for cell in banned}
+    libraries = {}
+    memo = {}
+    lines = []
+    for cell in banned:
+        name = cell["name"]
+        if len(cell["members"]) > 1:
+            lines.append(f"swap {name} {cell['members'][1]}")
+            continue
+        vt = cell["vt"]
+        if vt not in libraries:
+            libraries[vt] = CellLibrary(cells, functions, vt, banned_names)
+            memo[vt] = {}
+        inputs, output, table = functions[name]
+        networks = decompose(libraries[vt], len(inputs), table, NETWORK_CELLS_MAX, memo[vt])
+        if not networks:
+            raise KitError(f"no network of up to {NETWORK_CELLS_MAX} allowed cells computes {name}")
+
+        # Keep the smallest network for each set of inputs that reach the output cell directly
+        variants = {}
+        for network in sorted(networks, key=lambda network: (sum(libraries[vt].area[c[0]] for c in network), str(network))):
+            direct = frozenset(signal for _, signal in network[-1][1] if signal[0] == "input")
+            variants.setdefault(direct, network)
+        for network in list(variants.values())[:VARIANTS_MAX]:
+            items = [f"{master}:" + ",".join(f"{pin}={signal}" for pin, signal in bindings)
+                     for master, bindings in named_network(network, inputs, output)]
+            lines.append(f"network {name} {' '.join(items)}")
+    return lines, functions, banned_names
+
+
+def write_replacements(lines, path, cells, functions, banned_names):
+    counts = collections.Counter()
+    for number_of_line, line in enumerate(lines, 1):
+        banned_name, kind, masters = check_replacement(line, f"{path}:{number_of_line + 1}", cells, functions, banned_names)
+        counts[(banned_name, kind)] += 1
+        if kind == "network" and counts[(banned_name, kind)] == 1:
+            report(f"replace {banned_name} by {' and '.join(masters)}")
+    with open(path, "w") as file:
+        file.write("# Replacement of each banned cell, checked against the Liberty functions of its cells, preferred variant first\n")
+        file.write("".join(f"{line}\n" for line in lines))
+    swaps = sum(1 for (_, kind) in counts if kind == "swap")
+    rebuilt = sum(1 for (_, kind) in counts if kind == "network")
+    report(f"wrote {path}: {swaps} banned cells take the next drive, {rebuilt} are rebuilt in "
+           f"{sum(count for (_, kind), count in counts.items() if kind == 'network')} checked network variants")
+
+
+def check_replacement_file(path, cells, functions, banned_names):
+    checked = 0
+    with open(path) as file:
+        for number_of_line, line in enumerate(file, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            check_replacement(line, f"{path}:{number_of_line}", cells, functions, banned_names)
+            checked += 1
+    if not checked:
+        raise KitError(f"{path}: no replacement")
+    report(f"{path}: {checked} replacements compute their banned cell's function")
+
+
 def liberty_files(platform):
     folder = os.path.join(platform, "lib", "NLDM")
     found = {}
@@ -653,13 +941,21 @@ def write_banned(banned, output):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the kit update's extraction rules, layer RC and banned cells")
+    parser = argparse.ArgumentParser(description="Write the kit update's extraction rules, layer RC, banned cells and their replacements")
     parser.add_argument("platform", help="platform folder, such as $FLOW_HOME/platforms/asap7")
     parser.add_argument("output", help="output folder under the build folder")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--check", metavar="FILE", help="only check a replacement file against the kit's Liberty functions")
     arguments = parser.parse_args()
-    os.makedirs(arguments.output, exist_ok=True)
     started = time.time()
+
+    # Check a replacement file alone
+    if arguments.check:
+        cells = read_cells(liberty_files(arguments.platform), arguments.threads)
+        banned_names = {cell["name"] for cell in find_banned(cells)}
+        check_replacement_file(arguments.check, cells, single_output_functions(cells), banned_names)
+        return
+    os.makedirs(arguments.output, exist_ok=True)
 
     # Scale the extraction rules
     layers = routing_layers(os.path.join(arguments.platform, "lef", "asap7_tech_1x_201209.lef"))
@@ -679,12 +975,17 @@ def main():
     report(f"wrote {arguments.output}/setRC.tcl from {source}")
 
     # Find and write the banned cells
-    banned = find_banned(liberty_files(arguments.platform), arguments.threads)
+    cells = read_cells(liberty_files(arguments.platform), arguments.threads)
+    banned = find_banned(cells)
     for cell in banned:
         alone = " (its function keeps no cell)" if len(cell["members"]) == 1 else ""
         report(f"banned {cell['name']}, weakest of {len(cell['members'])}{alone}")
     write_banned(banned, arguments.output)
     report(f"wrote {len(banned)} banned cells to {arguments.output}/banned_cells.txt and dont_use.tcl")
+
+    # Pick the replacements and check each one's function
+    lines, functions, banned_names = find_replacements(cells, banned)
+    write_replacements(lines, os.path.join(arguments.output, "replacements.txt"), cells, functions, banned_names)
     report(f"done in {time.time() - started:.0f} s")
 
 

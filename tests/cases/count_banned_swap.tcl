@@ -8,6 +8,8 @@ foreach name {CASE_INPUT CASE_OUTPUT CASE_RANKING} {
   }
 }
 set move_share [expr {[info exists ::env(CASE_MOVE_SHARE)] ? $::env(CASE_MOVE_SHARE) : 0}]
+set named_share [expr {[info exists ::env(CASE_NAMED_SHARE)] ? $::env(CASE_NAMED_SHARE) : 0}]
+set move_macro [expr {[info exists ::env(CASE_MOVE_MACRO)] && $::env(CASE_MOVE_MACRO)}]
 read_db $::env(CASE_INPUT)
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -24,7 +26,7 @@ close $file
 puts "case: [dict size $replacement] banned masters have a stronger cell of the same function"
 
 # Swap every banned instance that has a replacement
-set swapped 0
+set swapped {}
 set kept 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
@@ -36,9 +38,10 @@ foreach inst [$block getInsts] {
     incr kept
     continue
   }
-  incr swapped
+  lappend swapped $inst
 }
-puts "case: swapped $swapped banned instances, kept $kept"
+set swapped_count [llength $swapped]
+puts "case: swapped $swapped_count banned instances, kept $kept"
 
 # Move a share of the other instances by one site, to exceed the change limit
 set moved 0
@@ -59,5 +62,35 @@ if {$move_share > 0} {
   }
 }
 puts "case: moved $moved other instances by one site"
+
+# Move the first macro by one site
+if {$move_macro} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + [[lindex [$block getRows] 0] getSpacing]}] $y
+      puts "case: moved macro [$inst getName] by one site"
+      break
+    }
+  }
+}
+
+# Add buffers named after swapped banned instances, which stay, so that they count against the limit
+set named 0
+if {$named_share > 0} {
+  set buffer [$db findMaster BUFx2_ASAP7_75t_R]
+  set count [expr {int(ceil($named_share * ([llength [$block getInsts]] - $swapped_count)))}]
+  while {$named < $count} {
+    set inst [lindex $swapped [expr {$named % $swapped_count}]]
+    set name kit_replace_[$inst getName]_[expr {$named / $swapped_count}]
+    set new [odb::dbInst_create $block $buffer $name]
+    $new setLocation {*}[$inst getLocation]
+    $new setPlacementStatus PLACED
+    [$new findITerm A] connect [[$inst findITerm Y] getNet]
+    [$new findITerm Y] connect [odb::dbNet_create $block ${name}_output]
+    incr named
+  }
+}
+puts "case: added $named buffers named after banned instances that stay"
 write_db $::env(CASE_OUTPUT)
 puts "case: wrote $::env(CASE_OUTPUT)"

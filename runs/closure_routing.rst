@@ -36,7 +36,14 @@ the incremental route that ended the stage before it::
     5_3_eco_global_route: 462 s, setup WNS -44.7 ps TNS -890.8 ps (slow), hold WNS -17.4 ps TNS -242.7 ps (fast)
     5_3_eco_design_1: 719 s, setup WNS -44.7 ps TNS -825.8 ps (slow), hold WNS -17.4 ps TNS -242.7 ps (fast)
 
-The stage was stopped in its setup repair, at 05:38, to keep memory for the routing run below, so it has no result.
+In the empty-folder run, with the port-register delay of commit e71d9ab added to this stage, the fresh global
+route read -39.5 ps setup and -29.8 ps hold (at SS), and setup repair reached +3.2 ps after 2,932 s::
+
+    5_3_eco_global_route: 617 s, setup WNS -39.5 ps TNS -1287.7 ps (slow), hold WNS -29.8 ps TNS -524.1 ps (slow)
+    5_3_eco_setup_1: 2932 s, setup WNS 3.2 ps TNS 0.0 ps (slow), hold WNS -29.8 ps TNS -524.1 ps (slow)
+
+Its hold repair had not ended when this record was written. The continued run's stage was stopped in its setup
+repair, at 05:38, to keep memory for the routing run below, so it has no result.
 Two global routes of nearly the same placement differ by about 30 ps of setup slack, which is larger than the 13 ps
 by which the last run's global-route estimate missed extraction. A figure at global route is therefore judged
 against the route that the detailed router will follow, not against an earlier one.

@@ -91,7 +91,9 @@ Open (each is in signoff/pending or runs/):
 - The die is 247.914 um wide, one site less than the outline of the RTL freeze (247.968 um), because the floorplan
   still derives the width from the synthesized area, which grew with the RTL change. The area goal holds.
 - The kit update (`make kit_update`, eco/) bans 90 masters. The synthesized netlist holds 26,006 banned instances,
-  5,693 of them of functions with no other drive. The ECO itself is not written.
+  5,693 of them of functions with no other drive. The ECO stages (`make eco_kit`), their counts and
+  signoff/queue_manager_eco.toml are written (doc/specification.rst, Kit update ECO), but they have not run on a
+  routed database, so no ECO figure exists.
 - `make handoff` writes and reads back every view, but it has run only on a global-route database with estimated
   parasitics. The pins follow the committed pin order (flow/pin_order.txt), shown in doc/integration.rst.
 - The class choice needs 4,096 per-flow and 2,048 per-cell flags, and the design is about 100,000 cells against

@@ -1373,8 +1373,9 @@ pairs, cloned gates and swaps of like pins, nor the placement, because the rebui
 Protocol models
 ===============
 
-The purge protocol is model-checked in Murphi before the RTL of the enqueue, dequeue and walker is written. Two models
-run at the smallest sizes at which the requests collide.
+The purge protocol was model-checked in Murphi before the RTL of the enqueue, dequeue and walker was written, and the
+models have since been brought to the protocol as built. They run at the smallest sizes at which the requests
+collide.
 
 .. list-table::
    :header-rows: 1
@@ -1384,24 +1385,29 @@ run at the smallest sizes at which the requests collide.
      - What it holds
      - Size
    * - messages
-     - each unit as an agent whose steps are atomic messages, with the flow table, descriptors, link words, class
-       queues, link buffer and reclaim jobs
-     - 2 flows, 2 classes, 4 cells, 3 packets, 2 verdicts, 4 epochs, packets of 1 or 2 cells, 2 verdict registers,
-       3 reclaim jobs, 2 link buffer entries
+     - each unit as an agent whose steps are atomic messages, with the three enqueue stages and their entry hand-off,
+       the link word requests and appends, the body jobs and the cell and flow flags
+     - 2 flows, 2 classes, 3 cells, 3 packets, 2 verdicts, packets of 1 or 2 cells
    * - pipeline
-     - one rule per clock cycle, with the write stage, the walker's intake and hop, the dequeue's start and check, the
-       macro ports of each cycle and only the stalls and bypasses stated here
-     - as above with 2 banks, 2 reclaim jobs and a verdict limit of 4 cycles
+     - one rule per clock cycle, with every table and register of the enqueue stages, bank ports, class queues,
+       dequeue, reclaim and walker, and only the stalls and bypasses stated here
+     - 2 flows on one flow-table macro, 2 classes, 4 cells in 2 banks, 3 packets, 2 verdicts, egress always open
+   * - pipeline, backpressure
+     - the pipeline model with the egress room as a free input each cycle
+     - as above with 1 verdict
 
-Both check that no cell is freed twice or while in use, that no uncovered packet is dropped or cut, that the
-queued-head flag is set only on queued packets, that packets of a flow leave in order, that each accepted cell is
-sent or credited once, and that the buffer can always drain. The pipeline model also checks that no covered packet
-has its head transferred at or after cycle p + 4. In their last run, with 4 threads, the messages model passed after
-4,192,105 states in 94 s and the pipeline model after 1,863,278 states in 72 s.
+All three check that no cell is freed twice or while in use, that the flags sit only on the packets that own them,
+that every link word and descriptor that a unit follows is its packet's own, that no uncovered packet is dropped or
+cut, that packets of a flow leave in order and a flow keeps its queued flag while it has a packet queued, that freed
+cells are credited unless sent, and that the buffer drains to rest when the traffic stops. The pipeline models also
+check that no covered packet is loaded into the egress after cycle p + 2. In the last ``make model`` run, with 2
+threads, the messages model passed after 6,896,387 states in 266 s, the pipeline model after 5,250,688 states in
+206 s and its backpressure configuration after 4,431,416 states in 234 s.
 
-The models leave out the egress places (``eg_ready`` is always high), the ingress buffer (the pipeline model has a
-single write stage), MAX_CELLS and malformed packets, the table initializer, the resets, the registers and counters,
-and packets longer than two cells. Two verdicts do not wrap their 2-bit epoch.
+The models leave out the egress places (so the cut in the third place), the ingress buffer, MAX_CELLS and malformed
+packets, the table initializer, the resets, the registers and counters, and packets longer than two cells. The
+pipeline models give the lowest cell free for a full cycle instead of the rotating candidates, and a one-cell packet's
+link word names its own cell.
 
 Decisions from the models
 -------------------------
@@ -1419,8 +1425,7 @@ states in full where the rule belongs.
    * - A. A closing packet's descriptor was written from the flow entry before an epoch bump of its flow and kept
        the old epoch. An uncovered packet was then dropped as stale, or, after a second verdict, a covered packet
        was sent because the walk stopped at its old epoch.
-     - The messages model. The pipeline model's stage timing does not reach it, but a shorter path from first cell to
-       descriptor write would, so the rule stays.
+     - The messages model.
      - A bump re-arms the closing packet's descriptor write and class choice (see `The bump and the enqueue's
        copies`_).
    * - B. The dequeue freed the head cell of a packet that the walker had taken before the reclaim read that head's
@@ -1429,20 +1434,11 @@ states in full where the rule belongs.
      - The reclaim-pending flags. The reclaim reads a head's link word only in the cycle in which it clears the
        head's flag, and the dequeue always frees the head (see `Reclaim`_).
 
-The models were checked with their own form of the fix for B. There the walker hands the reclaim a head job, and the
-dequeue, when it reaches that head first, marks the job as passed and leaves the head cell to the reclaim. The
-reclaim-pending flags were not modelled, so the design's hand-off between the dequeue and the reclaim rests on the
-testbench.
-
-The design also differs from the models in these points, which the models do not cover:
-
-* The cell allocator offers two rotating candidates (see `Enqueue`_), where the models give the lowest free cell
-  outside the bank that the dequeue reads.
-* The dequeue starts no packet in a head's check cycle, even after a skip. The models allow a start there after a
-  skip.
-* The enqueue chooses the class from the flow's queued flag (see `Queuing order and class choice`_). The models
-  test the tail's queued-head flag and descriptor in the queuing cycle, so they leave out a tail that starts to
-  leave between the choice and the queuing.
-* The walker never waits for the reclaim. In the models its test waits while the reclaim's job queue is full.
-* The queuing's flag writes and the reclaim's claim of a pending flag reach the flags a cycle late, and every reader
-  takes them as done until then. The models apply them at once.
+Both fixes are now modelled as the RTL builds them, with the queued and newest flags, and the models pass. The
+backpressure configuration is needed for the hand-off, because only a held dequeue reaches a taken head before the
+reclaim claims it. The message model's first run of the present protocol sent a covered packet. A packet whose first
+cell came after the handshake took the entry of an older packet of its flow that was dropped before the bump. In the
+RTL the bump is written two cycles after the handshake, before such a first cell is written, and every copy of the
+entry takes it, so the fault was the model's, and the model now orders the two the same way. The reclaim's
+exclusion of a dequeue start that tests the same head in its claim cycle never decides a result, because the start
+reads that head's link macro in that cycle and the claim's read is not granted then.

@@ -110,7 +110,7 @@ Verilog, Rumur (for `make model`) and the ASAP7 kit under `$FLOW_HOME/platforms/
 | `make assert`, `make assert-case` | the random and cases runs in Verilator with the RTL's assertions, and the same runs failing on an RTL file with a broken assertion |
 | `make wire_correlation`, `make wire_fit_case` | times the routed design on the placement, global-route and extracted wires and fits the layer RC to the extraction, and shows the fit failing on a truncated file |
 | `make kit_update`, `make count_banned_cases` | writes the kit update (banned cells, extraction rules and layer RC with the new capacitance) under the build folder, and shows the banned-cell count failing on the frozen database |
-| `make model` | runs the two Murphi models (about three minutes) |
+| `make model` | runs the Murphi models: messages, pipeline and pipeline with backpressure (about 21 minutes at two threads) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make global_route`, `make eco`, `make route`, `make eco_routed`, `make finish` | the flow stages, each restarting from the stage whose inputs changed; `eco` trims the gated clock branches and repairs on global-route wires before detailed routing, `route` routes globally and in detail, and `eco_routed` repairs on the extracted wires and reroutes the changed nets |
 | `make signoff` | builds to the GDS, runs every check of `signoff run signoff/queue_manager.toml`, then the floorplan check and the clock report; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make scan_flush`, `make scan_flush_case` | shifts a pattern through every scan chain of a database (`SCAN_DB`), and shows the flush failing on a broken chain |

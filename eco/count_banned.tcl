@@ -134,6 +134,7 @@ if {$start_design ne ""} {
     }
   }
   set macros_changed {}
+  set changed_instances [dict create banned 0 others 0]
   dict for {name record} $start {
     lassign $record master x y orient is_block
     set kind [expr {[dict exists $banned $master] ? "banned" : "others"}]
@@ -142,22 +143,29 @@ if {$start_design ne ""} {
     } else {
       incr others
     }
+    # A resized cell that also moved shows in both figures, as in sign-off's, and counts once against the limit
+    set figures {}
     if {![dict exists $eco $name]} {
-      set figure cells_removed
+      lappend figures cells_removed
     } else {
       lassign [dict get $eco $name] new_master new_x new_y new_orient
       if {$new_master ne $master} {
-        set figure cells_resized
-      } elseif {$new_x != $x || $new_y != $y || $new_orient ne $orient} {
-        set figure cells_moved
-      } else {
-        continue
+        lappend figures cells_resized
       }
+      if {$new_x != $x || $new_y != $y || $new_orient ne $orient} {
+        lappend figures cells_moved
+      }
+    }
+    if {![llength $figures]} {
+      continue
     }
     if {$is_block} {
       lappend macros_changed $name
     }
-    dict set changes $kind $figure [expr {[dict get $changes $kind $figure] + 1}]
+    foreach figure $figures {
+      dict set changes $kind $figure [expr {[dict get $changes $kind $figure] + 1}]
+    }
+    dict incr changed_instances $kind
   }
 
   # Count an added cell with its banned instance's change only where that instance was banned and is gone
@@ -173,19 +181,21 @@ if {$start_design ne ""} {
       dict set rebuilt $replaced 1
     }
     dict set changes $kind cells_added [expr {[dict get $changes $kind cells_added] + 1}]
+    dict incr changed_instances $kind
   }
 
-  # Count the signal nets whose wire differs from the start's, new and removed nets included
+  # Count the signal nets with a wire that differs from the start's, new and removed nets included
   set start_wires $::wires($start_design)
   set eco_wires $::wires($eco_design)
   set rerouted 0
   dict for {name wire} $eco_wires {
-    if {![dict exists $start_wires $name] || [dict get $start_wires $name] ne $wire} {
+    set start_wire [expr {[dict exists $start_wires $name] ? [dict get $start_wires $name] : "none"}]
+    if {$start_wire ne $wire} {
       incr rerouted
     }
   }
   dict for {name wire} $start_wires {
-    if {![dict exists $eco_wires $name]} {
+    if {![dict exists $eco_wires $name] && $wire ne "none"} {
       incr rerouted
     }
   }
@@ -193,17 +203,16 @@ if {$start_design ne ""} {
   # Print each figure under sign-off's name, split into the banned change and the others
   puts "count_banned: start has $start_banned banned and $others other instances; [dict size $rebuilt] banned instances rebuilt from named cells"
   puts [format "count_banned: %-14s %8s %8s %8s" figure all banned others]
-  set changed 0
+  set changed [dict get $changed_instances others]
   foreach figure {cells_added cells_removed cells_resized cells_moved} {
     set banned_count [dict get $changes banned $figure]
     set other_count [dict get $changes others $figure]
-    incr changed $other_count
     puts [format "count_banned: %-14s %8d %8d %8d" $figure [expr {$banned_count + $other_count}] $banned_count $other_count]
   }
   puts [format "count_banned: %-14s %8d" nets_rerouted $rerouted]
   result macros [expr {[llength $macros_changed] == 0}] "[llength $macros_changed] macros moved, resized or removed [lrange $macros_changed 0 9]"
   set share [expr {$others > 0 ? double($changed) / $others : 1.0}]
-  result changed [expr {$share <= $changed_share_limit}] [format "%d other instances changed (added %d, removed %d, resized %d, moved %d), %.2f%% of %d against %.0f%%" \
+  result changed [expr {$share <= $changed_share_limit}] [format "%d other instances changed (added %d, removed %d, resized %d, moved %d, each counted once), %.2f%% of %d against %.0f%%" \
     $changed [dict get $changes others cells_added] [dict get $changes others cells_removed] [dict get $changes others cells_resized] \
     [dict get $changes others cells_moved] [expr {100 * $share}] $others [expr {100 * $changed_share_limit}]]
 }

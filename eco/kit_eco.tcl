@@ -359,7 +359,7 @@ proc clock_driver_slews {} {
     set slew [expr {max([$vertex slew_scenes_string rise $typical max 0 3], [$vertex slew_scenes_string fall $typical max 0 3])}]
     foreach net_pin [get_pins -of_objects [get_nets -of_objects $pin]] {
       if {[sta::Pin_is_driver $net_pin] && ![sta::Pin_is_top_level_port $net_pin]} {
-        set driver [get_full_name [get_cells -of_objects $net_pin]]
+        set driver [sta::sta_to_db_inst [$net_pin instance]]
         if {![dict exists $worst $driver] || [dict get $worst $driver] < $slew} {
           dict set worst $driver $slew
         }
@@ -372,21 +372,20 @@ set clock_upsized 0
 foreach round {1 2 3} {
   set before [clock_driver_slews]
   set tried {}
-  dict for {name slew} $before {
-    set inst [$block findInst $name]
+  dict for {inst slew} $before {
     set next [stronger_clock_cell [$inst getMaster]]
     if {$slew > $clock_slew_target && $next ne "NULL"} {
-      dict set tried $name [$inst getMaster]
+      dict set tried $inst [$inst getMaster]
       $inst swapMaster $next
     }
   }
   set after [clock_driver_slews]
   set kept 0
-  dict for {name master} $tried {
-    if {[dict get $after $name] < [dict get $before $name] - 1.0} {
+  dict for {inst master} $tried {
+    if {[dict get $after $inst] < [dict get $before $inst] - 1.0} {
       incr kept
     } else {
-      [$block findInst $name] swapMaster $master
+      $inst swapMaster $master
     }
   }
   incr clock_upsized $kept
@@ -396,7 +395,7 @@ foreach round {1 2 3} {
   }
 }
 set over 0
-dict for {name slew} [clock_driver_slews] {
+dict for {inst slew} [clock_driver_slews] {
   if {$slew > $clock_slew_limit} {
     incr over
   }

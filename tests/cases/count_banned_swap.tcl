@@ -68,7 +68,10 @@ if {$move_macro} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       lassign [$inst getLocation] x y
+      set status [$inst getPlacementStatus]
+      $inst setPlacementStatus PLACED
       $inst setLocation [expr {$x + [[lindex [$block getRows] 0] getSpacing]}] $y
+      $inst setPlacementStatus $status
       puts "case: moved macro [$inst getName] by one site"
       break
     }

@@ -49,9 +49,9 @@ eco_kit: $(KIT_ECO)/final.odb $(KIT_ECO)/final.gds
 	set -o pipefail; BANNED_LIST=$(KIT_UPDATE)/banned_cells.txt START_DESIGN=$(QM_BUILD)/final.odb ECO_DESIGN=$(KIT_ECO)/final.odb \
 	  $(COUNT_BANNED) | tee $(KIT_ECO)/reports/count_banned.rpt
 
-# Run every sign-off check on the ECO, after its counts
-signoff_eco: eco_kit
-	signoff run signoff/queue_manager_eco.toml -D build=$(QM_BUILD) --out $(QM_BUILD)/signoff/eco -j $(SIGNOFF_CORES)
+# Run every sign-off check on the ECO; make eco_kit gives its counts
+signoff_eco: $(KIT_ECO)/final.odb $(KIT_ECO)/final.gds
+	signoff run signoff/queue_manager_eco.toml -D build=$(QM_BUILD) --out $(QM_BUILD)/signoff/eco -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Show the count failing on the frozen database as the ECO, on a copy with too many moved cells and a moved macro,
 # and on a copy with cells named after banned instances that stay

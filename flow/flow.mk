@@ -104,13 +104,22 @@ clock_report_case: $(QM_BUILD)/3_place.odb
 	  echo "clock_report_case: FAIL, clock_report passed on $<"; exit 1; \
 	else grep FAIL $(QM_BUILD)/cases/clock_report.log; echo "clock_report_case: clock_report fails on $<, as it should"; fi
 
-# Build to the GDS, run every sign-off check, then the project's own checks; fail if any of them failed
-# Give SIGNOFF_FLAGS=--record to write the run's figures to runs/signoff.csv
+# Build both levels and the hand-off views, run each level's sign-off and the project's own checks; fail if any failed
+# The frozen design's checks come first, then the kit-update ECO from its final database, then the views of the ECO.
+# A failing level does not stop the next, so one run gives every verdict.
+# Give SIGNOFF_FLAGS=--record to write both levels' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
+SIGNOFF_MAKE = $(MAKE) --no-print-directory QM_BUILD=$(QM_BUILD) FLOW_THREADS=$(FLOW_THREADS) SIGNOFF_CORES=$(SIGNOFF_CORES)
 signoff: $(QM_BUILD)/final.gds $(QM_BUILD)/final.odb
 	@status=0; \
 	signoff run $(CONFIG) -D build=$(QM_BUILD) --out $(QM_BUILD)/signoff/full -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory QM_BUILD=$(QM_BUILD) FLOW_THREADS=$(FLOW_THREADS) check_floorplan clock_report || status=1; \
+	$(SIGNOFF_MAKE) check_floorplan clock_report || status=1; \
+	$(SIGNOFF_MAKE) scan_flush SCAN_DB=$(QM_BUILD)/final.odb || status=1; \
+	$(SIGNOFF_MAKE) eco_kit || status=1; \
+	if test -f $(QM_BUILD)/eco/final.gds; then \
+	  $(SIGNOFF_MAKE) signoff_eco SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
+	  $(SIGNOFF_MAKE) handoff || status=1; \
+	else echo "signoff: the ECO database was not built, so its sign-off and the hand-off views did not run"; status=1; fi; \
 	exit $$status
 
 # Hold the placed design and the flow settings to the floorplan and scan targets

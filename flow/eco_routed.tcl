@@ -73,11 +73,12 @@ global_connect
 
 # Route the changed nets in detail, then extract
 # A pin next to a moved cell can lose its access point (DRT-1231) while its net keeps its old wires; take those
-# wires off too and route again
+# wires off too and route again. The router names one such pin each time, so allow several rounds.
 set attempts 0
+set access_rounds 8
 while {[catch {detailed_route -output_drc $reports/5_4_drc.rpt -droute_end_iter $detailed_route_end_iteration -drc_report_iter_step 10 -verbose 1} message]} {
   incr attempts
-  if {$attempts > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  if {$attempts > $access_rounds || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
     error "eco_routed: detailed route failed: $message"
   }
   set iterm [$block findITerm $pin_name]

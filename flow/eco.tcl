@@ -231,8 +231,10 @@ estimate_parasitics -global_routing
 report_stage 5_3_eco_global_route [expr {[clock seconds] - $stage_start}]
 
 # Repair slew and capacitance, then setup at the slow corner and hold at every corner
+# Hold takes 12 ps, the gap to extraction that the last run measured. At 20 ps, 9,268 endpoints were under the
+# margin, and one pass of hold repair, which times each endpoint again, had not ended after two hours.
 set eco_setup_margin 20
-set eco_hold_margin 20
+set eco_hold_margin 12
 proc repair_all {round} {
   global eco_setup_margin eco_hold_margin repair_tns_percent max_buffer_percent max_utilization stage_start slew_margin cap_margin
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin

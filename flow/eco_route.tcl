@@ -8,12 +8,18 @@ set_routing_layers -signal $min_routing_layer-[lindex $signal_layers end] -clock
 set block [ord::get_db_block]
 set stage_start [clock seconds]
 
-# Route globally, then in detail
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+# Route in detail along the pre-route stage's guides, which its repair was timed on
+# A fresh global route of the same placement read up to 30 ps of setup away from the route that the repair saw.
+set guided 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]]} {
+    incr guided
+  }
 }
-global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $reports/5_3_eco_congestion.rpt -verbose
-puts "eco: global route took [expr {[clock seconds] - $stage_start}] s"
+if {$guided == 0} {
+  error "eco: $build/5_3_eco_repair.odb holds no global-route guides"
+}
+puts "eco: $guided nets have guides"
 detailed_route \
   -output_drc $reports/5_3_eco_drc.rpt \
   -droute_end_iter $detailed_route_end_iteration \

@@ -6,9 +6,9 @@ KIT_ECO := $(QM_BUILD)/eco
 KIT_ECO_OPENROAD = QT_QPA_PLATFORM=offscreen FLOW_THREADS=$(KIT_ECO_THREADS) openroad -exit -no_init -no_splash -threads $(KIT_ECO_THREADS) -log $(KIT_ECO)/logs/$(basename $(@F)).log
 COUNT_BANNED = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash eco/count_banned.tcl
 
-# Six threads for the ECO stages and eight for its detailed route, like the frozen flow
+# Six threads for the ECO stages and twelve for its detailed route, like the frozen flow
 KIT_ECO_THREADS := 6
-$(KIT_ECO)/kit_eco_route.odb: private KIT_ECO_THREADS := 8
+$(KIT_ECO)/kit_eco_route.odb: private KIT_ECO_THREADS := 12
 
 .PHONY: kit_update kit_replacement_case eco_kit signoff_eco count_banned_cases
 

@@ -23,8 +23,9 @@ QM_OPENROAD = QT_QPA_PLATFORM=offscreen FLOW_THREADS=$(STAGE_THREADS) openroad -
 # Private, or the stages that a later stage needs would inherit its count
 STAGE_THREADS := 4
 $(QM_BUILD)/4_cts.odb $(QM_BUILD)/5_2_global_repair.odb $(QM_BUILD)/5_3_eco_repair.odb $(QM_BUILD)/final.odb $(QM_BUILD)/final.gds: private STAGE_THREADS := 6
-# Eight for the two detailed routes; the full one needs about 32 GB
-$(QM_BUILD)/5_3_eco.odb $(QM_BUILD)/5_4_eco_routed.odb: private STAGE_THREADS := 8
+# Twelve for the two detailed routes: the full one took 44 minutes for its first pass at twelve and peaked at 34 GB,
+# about what eight took in memory
+$(QM_BUILD)/5_3_eco.odb $(QM_BUILD)/5_4_eco_routed.odb: private STAGE_THREADS := 12
 
 # Track content, not time: a stage runs again only when one of its inputs changed
 qm_hash = $(addprefix $(QM_BUILD)/hash/,$(addsuffix .sha256,$(1)))

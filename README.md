@@ -110,17 +110,18 @@ Verilog, Rumur (for `make model`) and the ASAP7 kit under `$FLOW_HOME/platforms/
 | `make assert`, `make assert-case` | the random and cases runs in Verilator with the RTL's assertions, and the same runs failing on an RTL file with a broken assertion |
 | `make wire_correlation`, `make wire_fit_case` | times the routed design on the placement, global-route and extracted wires and fits the layer RC to the extraction, and shows the fit failing on a truncated file |
 | `make kit_update`, `make count_banned_cases` | writes the kit update (banned cells, extraction rules and layer RC with the new capacitance) under the build folder, and shows the banned-cell count failing on the frozen database |
+| `make eco_kit`, `make signoff_eco` | builds the kit-update ECO from a copy of the frozen final database and prints its banned and changed instance counts (eco/count_banned.tcl), and runs the ECO's sign-off |
 | `make model` | runs the Murphi models: messages, pipeline and pipeline with backpressure (about 21 minutes at two threads) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make global_route`, `make eco`, `make route`, `make eco_routed`, `make finish` | the flow stages, each restarting from the stage whose inputs changed; `eco` trims the gated clock branches and repairs on global-route wires before detailed routing, `route` routes globally and in detail, and `eco_routed` repairs on the extracted wires and reroutes the changed nets |
-| `make signoff` | builds to the GDS, runs every check of `signoff run signoff/queue_manager.toml`, then the floorplan check and the clock report; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
+| `make signoff` | builds the frozen design to the GDS and runs every check of `signoff run signoff/queue_manager.toml`, the floorplan check, the clock report and the scan flush of the final netlist, then builds the kit-update ECO with its counts (`make eco_kit`), runs `signoff run signoff/queue_manager_eco.toml` on it and writes the hand-off views (`make handoff`); `SIGNOFF_FLAGS=--record` writes both levels' figures to runs/signoff.csv |
 | `make scan_flush`, `make scan_flush_case` | shifts a pattern through every scan chain of a database (`SCAN_DB`), and shows the flush failing on a broken chain |
 | `make handoff`, `make handoff_case` | writes the hand-off views (GDS, abstract LEF, netlist, SPEF at SS, TT and FF, the SDC of each mode, Liberty models at SS and FF) from `HANDOFF_DESIGN` and reads each back, and shows the read-back failing on a truncated model (doc/integration.rst) |
 | `make pin_order_case` | shows the floorplan failing on a pin order file that misses a port and puts one on the wrong side |
 | `make bench` | `signoff run signoff/queue_manager.toml --only lock,design,bench,coverage,mutants` |
 
-`make -j 4 ci SIGNOFF_CORES=6` took 39 minutes (2,333 s) in the CI run of commit 8414ea0, against an aim of 20. The function checks run beside synthesis and placement, and the global placement of about 100,000 cells alone takes 27 minutes at four threads, so the aim is not met. `make signoff` took about 5.5
+`make -j 4 ci SIGNOFF_CORES=6` took 47 minutes (2,810 s) in the CI run of commit a89b675, against an aim of 20. The function checks run beside synthesis and placement, and the global placement of about 100,000 cells alone takes 27 minutes at four threads, so the aim is not met. `make signoff` took about 5.5
 hours from an empty build folder: 120 minutes of detailed routing at a 32 GB peak, and 101 minutes of checks. Each stage
-runs at a fixed thread count (four through placement, eight for detailed routing, six for the rest), because a stage
+runs at a fixed thread count (four through placement, twelve for detailed routing, six for the rest), because a stage
 repeats exactly only at a fixed count. Run no other detailed route or sign-off run beside a detailed route on a 48 GB
 machine.
 Make `build/` a link to a folder outside the checkout if you want results kept between checkouts.

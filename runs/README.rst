@@ -251,3 +251,23 @@ Every figure rests on the SRAMs' typical-only views and is an estimate.
      - 62,142 after the first pass; stopped by the out-of-memory killer at 33 GB
      - 14,916 um2 of cells, 56.2%
      - closure_routing.rst
+   * - Closure: pre-route stage
+     - 666d6cf, flow of bf6dc41
+     - pre-route repair at 12 ps hold margin (its incremental route after legalization)
+     - +3.2
+     - 0
+     - +7.8
+     - not read
+     - not routed in detail
+     - 15,012 um2 of cells, 56.3%
+     - closure_routed.rst (4,547 s)
+   * - Closure: detailed route at twelve threads
+     - 666d6cf, flow of e71d9ab
+     - detailed route of the repaired database at global route, an experiment
+     - not read
+     - not read
+     - not read
+     - none
+     - 61,914 after the first pass (44 minutes, 34.1 GB)
+     - 14,912 um2 of cells, 56.2%
+     - closure_routed.rst

@@ -18,12 +18,12 @@ Each figure names its run. Unless the row says otherwise, the figures come from 
 SIGNOFF_FLAGS=--record` run from an empty build folder, on the RTL of commit 346c00a through the flow of commit
 19e23bf (runs/final_signoff.rst, runs/signoff.csv). The design is not signed off: the run ends in SIGNOFF FAIL on slack, clocks and electrical, and each
 of those misses now stands in signoff/pending. The RTL and flow have changed since for closure (below), and the
-changed design has been built only through the repair at global route (runs/closure_clock_tree.rst,
-runs/closure_routing.rst), so no figure here is of it.
+changed design has been built only through the pre-route stage (runs/closure_clock_tree.rst,
+runs/closure_routing.rst, runs/closure_routed.rst), so no figure here is of it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk | 800 MHz at SS, 0.63 V, 100 C, 5% OCV | WNS -388 ps placed (repair_design only), -84.2 ps after the clock tree and repair, -73.8 ps after repair at global route, -40.7 ps after the clock balance and repair (placement estimate), -95.9 ps at sign-off on 422 endpoints | runs/final_signoff.rst |
+| clk | 800 MHz at SS, 0.63 V, 100 C, 5% OCV | WNS -388 ps placed (repair_design only), -84.2 ps after the clock tree and repair, -73.8 ps after repair at global route, -40.7 ps after the clock balance and repair (placement estimate), -95.9 ps at sign-off on 422 endpoints; RTL of 666d6cf: +3.2 ps after the pre-route stage (global-route estimate) | runs/final_signoff.rst, runs/closure_routed.rst | |
 | Hold | met at every corner | -18.6 ps at SS, -10.0 ps at TT, -11.5 ps at FF at sign-off, on 15 to 29 endpoints | runs/final_signoff.rst |
 | Port-register window | within 62.5 ps of the mean arrival | met at sign-off (clocks check); 439.7 to 543.6 ps after the clock balance on the placement estimate | runs/final_signoff.rst |
 | Clock slew | at most 60 ps at TT | 150.8 ps on 4 of 16,953 clock pins | runs/final_signoff.rst |
@@ -75,9 +75,15 @@ Open (each is in signoff/pending or runs/):
   hold on its own global route (runs/closure_routing.rst), against -73.8 ps and -0.9 ps for the old RTL. The
   setup misses left there all start at `eg_ready`. A fresh global route of the same database reads about 30 ps
   worse, so these figures carry that much noise.
-- No routed database of the new RTL exists. The one detailed route tried was stopped by the out-of-memory killer at
-  33 GB, beside other jobs (runs/closure_routing.rst). An empty-folder run of the current flow has reached the
-  repair at global route and continues from its build folder.
+- No routed database of the new RTL exists. The empty-folder run of the current flow has reached the end of the
+  pre-route stage, at +3.2 ps setup and +7.8 ps hold on the global-route estimate (runs/closure_routed.rst), and
+  continues from its build folder at the detailed route. A first try of that stage, with a 20 ps hold margin, put
+  9,268 endpoints under the margin and was stopped after its hold repair had run for 2 h 40 min without ending.
+  The stage now repairs hold to 12 ps, and the detailed route follows its guides instead of a fresh global route.
+- A detailed route at twelve threads took 44 minutes for its first pass and peaked at 34.1 GB, against 84 minutes
+  at eight threads, so both detailed routes now run at twelve threads.
+- SLVT clock buffers take 59 ps off the mean clk arrival at the tree stage (470.2 to 411.3 ps on the placement
+  estimate), which still misses the insertion target of 375 ps. The flow keeps LVT buffers (runs/closure_routed.rst).
 - The egress change took `eg_ready` off the gate enables, but its hold multiplexers sit on the bank multiplexer path,
   and the placed design is 136 ps worse there (-524.3 ps against -388 ps, runs/closure_clock_tree.rst).
 - The tree stage now builds the register trees with the clock gates and SRAM clock pins off the net, and taps each

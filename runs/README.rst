@@ -268,6 +268,6 @@ Every figure rests on the SRAMs' typical-only views and is an estimate.
      - not read
      - not read
      - none
-     - 61,914 after the first pass (44 minutes, 34.1 GB)
+     - 61,914 after the first pass (44 minutes, 34.1 GB), 16,638 after the second; stopped in the third
      - 14,912 um2 of cells, 56.2%
      - closure_routed.rst

@@ -80,6 +80,12 @@ eight threads beside other jobs, is the comparison.
    * - Peak memory after the first pass
      - 33.3 GB
      - 34.1 GB
+   * - Second pass
+     - stopped by the out-of-memory killer at its start
+     - 60 minutes, 16,638 violations
+
+The twelve-thread run held 34.0 GB 25 minutes into its third pass, at 15,567 violations, and was stopped there at
+the end of the session, so it has no result.
 
 SLVT clock buffers
 ------------------
@@ -115,8 +121,8 @@ What failed or went unchecked
 -----------------------------
 
 * The first try of the pre-route stage was stopped in its hold repair, and its work was lost with it.
-* The routing experiment was still in its later passes when this record was written, so it gives no extracted
-  timing, no wire correlation and no kit-update timing on extracted wires.
+* The routing experiment was stopped in its third pass, so it gives no extracted timing, no wire correlation and no
+  kit-update timing on extracted wires.
 * The detailed route along the pre-route stage's guides has not run yet. The stage stops with an error if the
   database holds no guides.
 * No stage after the pre-route stage has run on this RTL, so setup, hold, slew, clock slew, skew and insertion delay

@@ -28,7 +28,9 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 report_stage 5_4_design [expr {[clock seconds] - $stage_start}]
 repair_timing -setup -setup_margin 10 -repair_tns $repair_tns_percent -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
 report_stage 5_4_setup [expr {[clock seconds] - $stage_start}]
-repair_timing -hold -hold_margin 10 -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
+# 5 ps covers only the estimate of the nets that this stage changes: the rest is already extracted, and at 2 s an
+# endpoint a wider margin costs hours (9,268 endpoints were under 20 ps at the pre-route stage)
+repair_timing -hold -hold_margin 5 -max_buffer_percent $max_buffer_percent -max_utilization $max_utilization
 report_stage 5_4_hold [expr {[clock seconds] - $stage_start}]
 
 # Legalize new and resized cells with every other cell locked

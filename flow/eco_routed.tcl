@@ -48,11 +48,13 @@ foreach inst $locked {
 }
 # Take the wires off every net whose pins changed or moved
 set changed {}
+set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
     continue
   }
+  lappend changed_insts $inst
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -60,38 +62,102 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set unwired 0
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr unwired
+# Cells beside a changed cell
+# Their pins can lose their access points (DRT-1231) while their nets keep old wires, so those nets are routed anew
+set dbu [$block getDbUnitsPerMicron]
+set bucket_size [expr {5 * $dbu}]
+set buckets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $bucket_size}]} {$bx <= [$box xMax] / $bucket_size} {incr bx} {
+    for {set by [expr {[$box yMin] / $bucket_size}]} {$by <= [$box yMax] / $bucket_size} {incr by} {
+      dict lappend buckets $bx,$by $inst
+    }
   }
 }
-puts "eco_routed: [dict size $changed] changed nets, $unwired wires taken off"
+set beside_x [expr {round(0.2 * $dbu)}]
+set beside_y [expr {round(0.1 * $dbu)}]
+set beside {}
+foreach inst $changed_insts {
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] - $beside_x}]
+  set right [expr {[$box xMax] + $beside_x}]
+  set bottom [expr {[$box yMin] - $beside_y}]
+  set top [expr {[$box yMax] + $beside_y}]
+  for {set bx [expr {$left / $bucket_size}]} {$bx <= $right / $bucket_size} {incr bx} {
+    for {set by [expr {$bottom / $bucket_size}]} {$by <= $top / $bucket_size} {incr by} {
+      if {![dict exists $buckets $bx,$by]} {
+        continue
+      }
+      foreach other [dict get $buckets $bx,$by] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $left || [$other_box xMin] > $right || [$other_box yMax] < $bottom || [$other_box yMin] > $top} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed [$net getName]]} {
+            dict set beside [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+}
+unset buckets
+set unwired 0
+foreach nets [list $changed $beside] {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unwired
+    }
+  }
+}
+puts "eco_routed: [llength $changed_insts] changed cells, [dict size $changed] changed nets, [dict size $beside] nets of cells beside them, $unwired wires taken off"
 global_route -end_incremental
 puts "eco_routed: incremental global route at [expr {[clock seconds] - $stage_start}] s"
 global_connect
 
 # Route the changed nets in detail, then extract
-# A pin next to a moved cell can lose its access point (DRT-1231) while its net keeps its old wires; take those
-# wires off too and route again. The router names one such pin each time, so allow several rounds.
+# On a pin without access point (DRT-1231), that pin's net loses its wires too and the route runs again. The error
+# carries only its code, so the router writes to a file of its own, which names the pins.
 set attempts 0
 set access_rounds 8
-while {[catch {detailed_route -output_drc $reports/5_4_drc.rpt -droute_end_iter $detailed_route_end_iteration -drc_report_iter_step 10 -verbose 1} message]} {
+while 1 {
+  set route_log $build/logs/5_4_detailed_route_[expr {$attempts + 1}].log
+  file delete $route_log
+  utl::redirectFileAppendBegin $route_log
+  set failed [catch {detailed_route -output_drc $reports/5_4_drc.rpt -droute_end_iter $detailed_route_end_iteration -drc_report_iter_step 10 -verbose 1} message]
+  utl::redirectFileEnd
+  set file [open $route_log]
+  set output [read $file]
+  close $file
+  puts -nonewline $output
+  if {!$failed} {
+    break
+  }
   incr attempts
-  if {$attempts > $access_rounds || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {$attempts > $access_rounds || [llength $pins] == 0} {
     error "eco_routed: detailed route failed: $message"
   }
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "eco_routed: detailed route failed on $pin_name, which has no net: $message"
+  foreach {match pin_name} $pins {
+    set pin_name [string map {\\ {}} $pin_name]
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco_routed: detailed route failed on $pin_name, which has no net: $message"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco_routed: $pin_name had no access point, wires of [$net getName] taken off, attempt [expr {$attempts + 1}]"
   }
-  set net [$iterm getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "eco_routed: $pin_name had no access point, wires of [$net getName] taken off, attempt [expr {$attempts + 1}]"
 }
 puts "eco_routed: detailed route at [expr {[clock seconds] - $stage_start}] s"
 write_db $build/5_4_eco_routed.odb

@@ -125,7 +125,7 @@ Verilog, Rumur (for `make model`) and the ASAP7 kit under `$FLOW_HOME/platforms/
 | `make pin_order_case` | shows the floorplan failing on a pin order file that misses a port and puts one on the wrong side |
 | `make bench` | `signoff run signoff/queue_manager.toml --only lock,design,bench,coverage,mutants` |
 
-`make -j 4 ci SIGNOFF_CORES=6` took 47 minutes (2,810 s) in the CI run of commit a89b675, against an aim of 20. The function checks run beside synthesis and placement, and the global placement of about 100,000 cells alone takes 27 minutes at four threads, so the aim is not met. `make signoff` took about 5.5
+`make -j 4 ci SIGNOFF_CORES=6` took 44 minutes (2,649 s) in the CI run of commit 35b3e37, against an aim of 20. The function checks run beside synthesis and placement, and the global placement of about 100,000 cells alone takes 27 minutes at four threads, so the aim is not met. `make signoff` took about 5.5
 hours from an empty build folder: 120 minutes of detailed routing at a 32 GB peak, and 101 minutes of checks. Each stage
 runs at a fixed thread count (four through placement, twelve for detailed routing, six for the rest), because a stage
 repeats exactly only at a fixed count. Run no other detailed route or sign-off run beside a detailed route on a 48 GB

@@ -63,7 +63,8 @@ foreach inst [$block getInsts] {
   }
 }
 # Cells beside a changed cell
-# Their pins can lose their access points (DRT-1231) while their nets keep old wires, so those nets are routed anew
+# Their pins can lose their access points (DRT-1231) while their nets keep old wires, so those nets are routed anew.
+# Clock nets keep their wires, so that the tree's latencies stay as extracted.
 set dbu [$block getDbUnitsPerMicron]
 set bucket_size [expr {5 * $dbu}]
 set buckets {}
@@ -99,7 +100,7 @@ foreach inst $changed_insts {
         }
         foreach iterm [$other getITerms] {
           set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $changed [$net getName]]} {
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && ![dict exists $changed [$net getName]]} {
             dict set beside [$net getName] $net
           }
         }

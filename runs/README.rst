@@ -271,3 +271,33 @@ Every figure rests on the SRAMs' typical-only views and is an estimate.
      - 61,914 after the first pass (44 minutes, 34.1 GB), 16,638 after the second; stopped in the third
      - 14,912 um2 of cells, 56.2%
      - closure_routed.rst
+   * - Closure: detailed route along the guides
+     - 666d6cf, flow of 1dc1209
+     - routed in detail at twelve threads, extracted
+     - -47.3
+     - -0.19
+     - -9.5
+     - none
+     - 61,805 after the first pass, 0 after the eighth (2 h 52 min, 34.4 GB)
+     - 15,012 um2 of cells, 56.3%
+     - closure_extracted.rst (11,154 s)
+   * - Closure: kit update on extracted wires
+     - 666d6cf, flow of 1dc1209
+     - the routed database extracted with the kit update's rules
+     - -85.3
+     - -4.11
+     - -12.7
+     - none
+     - 0
+     - 15,012 um2 of cells, 56.3%
+     - closure_extracted.rst
+   * - Closure: routed repair, first try
+     - 666d6cf, flow of 504eb28
+     - repair on extracted wires, then the reroute, which stopped on DRT-1231
+     - +6.5 before the reroute
+     - 0
+     - +5.0 before the reroute
+     - none
+     - stopped 13 minutes into the first pass (35 GB)
+     - 15,045 um2 of cells, 56.3%
+     - closure_extracted.rst

@@ -18,16 +18,18 @@ Each figure names its run. Unless the row says otherwise, the figures come from 
 SIGNOFF_FLAGS=--record` run from an empty build folder, on the RTL of commit 346c00a through the flow of commit
 19e23bf (runs/final_signoff.rst, runs/signoff.csv). The design is not signed off: the run ends in SIGNOFF FAIL on slack, clocks and electrical, and each
 of those misses now stands in signoff/pending. The RTL and flow have changed since for closure (below), and the
-changed design has been built only through the pre-route stage (runs/closure_clock_tree.rst,
-runs/closure_routing.rst, runs/closure_routed.rst), so no figure here is of it.
+changed design has been routed in detail and extracted, but not yet repaired on its extracted wires, finished or
+signed off (runs/closure_clock_tree.rst, runs/closure_routing.rst, runs/closure_routed.rst,
+runs/closure_extracted.rst). Its figures stand in the rows below with the RTL commit 666d6cf named, and none of them
+is a sign-off figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk | 800 MHz at SS, 0.63 V, 100 C, 5% OCV | WNS -388 ps placed (repair_design only), -84.2 ps after the clock tree and repair, -73.8 ps after repair at global route, -40.7 ps after the clock balance and repair (placement estimate), -95.9 ps at sign-off on 422 endpoints; RTL of 666d6cf: +3.2 ps after the pre-route stage (global-route estimate) | runs/final_signoff.rst, runs/closure_routed.rst | |
-| Hold | met at every corner | -18.6 ps at SS, -10.0 ps at TT, -11.5 ps at FF at sign-off, on 15 to 29 endpoints | runs/final_signoff.rst |
+| clk | 800 MHz at SS, 0.63 V, 100 C, 5% OCV | WNS -388 ps placed (repair_design only), -84.2 ps after the clock tree and repair, -73.8 ps after repair at global route, -40.7 ps after the clock balance and repair (placement estimate), -95.9 ps at sign-off on 422 endpoints; RTL of 666d6cf: +3.2 ps after the pre-route stage (global-route estimate), -47.3 ps routed and extracted, +6.5 ps after the routed repair ahead of its reroute | runs/final_signoff.rst, runs/closure_routed.rst, runs/closure_extracted.rst | |
+| Hold | met at every corner | -18.6 ps at SS, -10.0 ps at TT, -11.5 ps at FF at sign-off, on 15 to 29 endpoints; RTL of 666d6cf: -9.5 ps at FF routed and extracted, +5.0 ps after the routed repair ahead of its reroute | runs/final_signoff.rst, runs/closure_extracted.rst |
 | Port-register window | within 62.5 ps of the mean arrival | met at sign-off (clocks check); 439.7 to 543.6 ps after the clock balance on the placement estimate | runs/final_signoff.rst |
 | Clock slew | at most 60 ps at TT | 150.8 ps on 4 of 16,953 clock pins | runs/final_signoff.rst |
-| Signal slew | at most 0.32 ns | 1,138 pins over at SS, worst 0.468 ns | runs/final_signoff.rst |
+| Signal slew | at most 0.32 ns | 1,138 pins over at SS, worst 0.468 ns; RTL of 666d6cf: 141 pins over, worst 0.396 ns, routed and extracted before the routed repair | runs/final_signoff.rst, runs/closure_extracted.rst |
 | Ingress rate | 1 cell per cycle, uncontended | 1.0000 | sign-off bench of this run |
 | Egress rate | 1 cell per cycle, uncontended | 1.0000 | sign-off bench of this run |
 | Walk | 1 hop every 2 cycles | 2.0 cycles per hop | sign-off bench of this run |
@@ -75,13 +77,12 @@ Open (each is in signoff/pending or runs/):
   hold on its own global route (runs/closure_routing.rst), against -73.8 ps and -0.9 ps for the old RTL. The
   setup misses left there all start at `eg_ready`. A fresh global route of the same database reads about 30 ps
   worse, so these figures carry that much noise.
-- No routed database of the new RTL exists. The empty-folder run of the current flow has reached the end of the
-  pre-route stage, at +3.2 ps setup and +7.8 ps hold on the global-route estimate (runs/closure_routed.rst), and
-  continues from its build folder at the detailed route. A first try of that stage, with a 20 ps hold margin, put
-  9,268 endpoints under the margin and was stopped after its hold repair had run for 2 h 40 min without ending.
-  The stage now repairs hold to 12 ps, and the detailed route follows its guides instead of a fresh global route.
-- A detailed route at twelve threads took 44 minutes for its first pass and peaked at 34.1 GB, against 84 minutes
-  at eight threads, so both detailed routes now run at twelve threads.
+- The new RTL is routed in detail, along the pre-route stage's guides, with no router violation (2 h 52 min at
+  twelve threads, 34.4 GB). On its extracted wires it reads -47.3 ps setup (TNS -0.19 ns) and -9.5 ps hold, and
+  141 pins exceed the slew limit (runs/closure_extracted.rst). The routed repair reached +6.5 ps setup and +5.0 ps
+  hold on those wires, and its reroute of the changed nets then stopped on a pin without access point (DRT-1231).
+  Its retry now reads the pins from the router's output, and the nets beside each changed cell are rerouted too.
+  The second try was running when these figures were written, so there is still no final database of this RTL.
 - SLVT clock buffers take 59 ps off the mean clk arrival at the tree stage (470.2 to 411.3 ps on the placement
   estimate), which still misses the insertion target of 375 ps. The flow keeps LVT buffers (runs/closure_routed.rst).
 - The egress change took `eg_ready` off the gate enables, but its hold multiplexers sit on the bank multiplexer path,
@@ -91,9 +92,12 @@ Open (each is in signoff/pending or runs/):
   clk arrivals span 441 to 537 ps (1st to 99th percentile) against 438.9 to 638.0 ps at the last sign-off, and a few
   taps do not settle. Skew and insertion delay have not been measured on a routed tree of this flow.
 - Four clock pins in the enqueue exceed the 60 ps clock slew at TT at the last sign-off; the cause is not traced.
-- The wire estimate has not been correlated with extraction on this flow (`make wire_correlation` is written and
-  tested on a small design). The kit update's extra capacitance costs 33 ps of setup at global route before repair
-  (-102.9 ps to -135.6 ps, runs/closure_routing.rst), and it has not been timed on a routed database.
+- The wire estimate was correlated with extraction on the routed design (`make wire_correlation`). The platform's
+  layer RC gives 95% of the extracted capacitance, yet the global-route estimate reads 56 ps better than extraction
+  at the worst endpoint. A layer RC fitted to the extraction made the estimates no closer, so the flow keeps the
+  platform's, and the routed repair on extracted wires takes the 50 ps gap (runs/closure_extracted.rst).
+- The kit update costs 38.0 ps of setup (-85.3 ps, TNS -4.11 ns), 3.2 ps of hold and 77 more slew pins on the
+  routed design's extracted wires, before its routed repair (runs/closure_extracted.rst).
 - The die is 247.914 um wide, one site less than the outline of the RTL freeze (247.968 um), because the floorplan
   still derives the width from the synthesized area, which grew with the RTL change. The area goal holds.
 - The kit update (`make kit_update`, eco/) bans 90 masters. The synthesized netlist holds 26,006 banned instances,

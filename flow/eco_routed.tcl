@@ -148,8 +148,11 @@ while 1 {
     error "eco_routed: detailed route failed: $message"
   }
   foreach {match pin_name} $pins {
-    set pin_name [string map {\\ {}} $pin_name]
+    # The router prints the database's own name, escapes included
     set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    }
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "eco_routed: detailed route failed on $pin_name, which has no net: $message"
     }

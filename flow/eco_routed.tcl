@@ -62,71 +62,23 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# Cells beside a changed cell
-# Their pins can lose their access points (DRT-1231) while their nets keep old wires, so those nets are routed anew.
-# Clock nets keep their wires, so that the tree's latencies stay as extracted.
-set dbu [$block getDbUnitsPerMicron]
-set bucket_size [expr {5 * $dbu}]
-set buckets {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  for {set bx [expr {[$box xMin] / $bucket_size}]} {$bx <= [$box xMax] / $bucket_size} {incr bx} {
-    for {set by [expr {[$box yMin] / $bucket_size}]} {$by <= [$box yMax] / $bucket_size} {incr by} {
-      dict lappend buckets $bx,$by $inst
-    }
-  }
-}
-set beside_x [expr {round(0.2 * $dbu)}]
-set beside_y [expr {round(0.1 * $dbu)}]
-set beside {}
-foreach inst $changed_insts {
-  set box [$inst getBBox]
-  set left [expr {[$box xMin] - $beside_x}]
-  set right [expr {[$box xMax] + $beside_x}]
-  set bottom [expr {[$box yMin] - $beside_y}]
-  set top [expr {[$box yMax] + $beside_y}]
-  for {set bx [expr {$left / $bucket_size}]} {$bx <= $right / $bucket_size} {incr bx} {
-    for {set by [expr {$bottom / $bucket_size}]} {$by <= $top / $bucket_size} {incr by} {
-      if {![dict exists $buckets $bx,$by]} {
-        continue
-      }
-      foreach other [dict get $buckets $bx,$by] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $left || [$other_box xMin] > $right || [$other_box yMax] < $bottom || [$other_box yMin] > $top} {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && ![dict exists $changed [$net getName]]} {
-            dict set beside [$net getName] $net
-          }
-        }
-      }
-    }
-  }
-}
-unset buckets
 set unwired 0
-foreach nets [list $changed $beside] {
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr unwired
-    }
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
   }
 }
-puts "eco_routed: [llength $changed_insts] changed cells, [dict size $changed] changed nets, [dict size $beside] nets of cells beside them, $unwired wires taken off"
+puts "eco_routed: [llength $changed_insts] changed cells, [dict size $changed] changed nets, $unwired wires taken off"
 global_route -end_incremental
 puts "eco_routed: incremental global route at [expr {[clock seconds] - $stage_start}] s"
 global_connect
 
 # Route the changed nets in detail, then extract
-# On a pin without access point (DRT-1231), that pin's net loses its wires too and the route runs again. The error
-# carries only its code, so the router writes to a file of its own, which names the pins.
+# A pin far from any change can lose its access point (DRT-1231) while its net keeps its old wires. That net then
+# loses its wires too and the route runs again. The error carries only its code, so the router writes to a file of
+# its own, which names the pins.
 set attempts 0
 set access_rounds 8
 while 1 {

@@ -298,6 +298,16 @@ Every figure rests on the SRAMs' typical-only views and is an estimate.
      - 0
      - +5.0 before the reroute
      - none
-     - stopped 13 minutes into the first pass (35 GB)
+     - stopped 14 minutes into the first pass (35 GB)
+     - 15,045 um2 of cells, 56.3%
+     - closure_extracted.rst
+   * - Closure: routed repair, second try
+     - 666d6cf, flow of e68009e
+     - the same repair, with the nets beside the changes rerouted too
+     - +6.5 before the reroute
+     - 0
+     - +5.0 before the reroute
+     - none
+     - the same DRT-1231, 6 minutes into the first pass; stopped
      - 15,045 um2 of cells, 56.3%
      - closure_extracted.rst

@@ -164,13 +164,40 @@ flow/eco_routed.tcl of commit 504eb28 read the extracted parasitics at every cor
     5_4_hold: 669 s, setup WNS 6.5 ps TNS 0.0 ps (slow), hold WNS 5.0 ps TNS 0.0 ps (fast)
     eco_routed: 1092 changed nets, 722 wires taken off
 
-The detailed route of the changed nets then stopped 13 minutes into its first pass::
+The detailed route of the changed nets logged this error about 7 minutes into its first pass, and stopped at 14::
 
     [ERROR DRT-1231] Pin u_queued_flows.queued\[1989\]$_DFF_P_/SE does not have access point
     Error: eco_routed.tcl, 95 eco_routed: detailed route failed: DRT-1231
 
 The caught error holds only its code, so the retry for a pin without access point, which read the pin's name from
 the message, never ran. The router took 35 GB in that pass, about as much as the full route.
+
+Routed repair, second try
+-------------------------
+
+flow/eco_routed.tcl of commit e68009e also took the wires off the nets of cells within 0.2 um of a changed cell,
+clock nets aside, and wrote the router's output to a file, to read the pins that a DRT-1231 names. The repair gave
+the same figures as the first try, line for line::
+
+    eco_routed: 496 changed cells, 1092 changed nets, 4880 nets of cells beside them, 5602 wires taken off
+
+The router logged the same pin about 6 minutes into its first pass. The retry would have failed as well, since
+it looked the pin up without the escapes (``\[``) that the router prints and that the database's names hold; the
+run was stopped there.
+
+Diagnosis
+---------
+
+The repair of the second try was run again in a session of its own, and its database written ahead of the route
+(the same figures once more). Around ``u_queued_flows.queued[1989]``, an SDFHx1 at (19.710, 259.470) um, no cell
+within 1 um across and 0.3 um up or down was added, resized or moved, and its scan-enable net (net26475) kept its
+wires. So the pin lost its access point with nothing near it changed: the router's access analysis is redone for the
+whole design on each run, and the kept wires of net26475 no longer meet an access point of that pin. This is the
+case that the tool notes describe for an ECO route on nets that were not touched.
+
+That database was then routed in detail, at twelve threads in a folder of its own, with the wires of net26475 taken
+off first. Both tries had stopped before 30% of the first pass; this route passed 40% of it with no DRT-1231, at
+28 GB. It was still running when this record was written.
 
 .. list-table::
    :header-rows: 1
@@ -181,20 +208,21 @@ the message, never ran. The router took 35 GB in that pass, about as much as the
    * - Hold margin of the routed repair from 10 ps to 5 ps (commit 504eb28)
      - The rest of the design is already extracted, so the margin covers only the estimate of the nets that the
        stage changes; at about 2 s an endpoint, a wider margin risked hours of repair. 73 endpoints were under it.
-   * - The router writes to a file of its own, which the retry reads for every pin that it names (commit 8e89984)
-     - The error message holds only DRT-1231.
-   * - The nets of cells within 0.2 um of a changed cell lose their wires ahead of the route, clock nets aside
-       (commits 8e89984, e68009e)
-     - A pin beside a changed cell can lose its access point while its net keeps its old wires. A trial on the routed
-       database found 3,268 such nets beside 248 changed cells. Clock nets keep their wires, so that the tree's
-       latencies stay as extracted.
+   * - The router writes to a file of its own, which the retry reads for every pin that it names, by the name as
+       printed (commits 8e89984, 36889f4)
+     - The error message holds only DRT-1231, and the printed name keeps the database's escapes.
+   * - No reroute of the nets beside the changes (commit 5179aff, which takes back 8e89984 and e68009e there)
+     - The pin that failed was not beside a change, and those 4,880 nets only added work to the route.
 
-The second try of the routed repair with these changes was running when this record was written.
+With these changes the next run of the stage is expected to stop once on the same pin, take its net's wires off
+and route again; that has not run yet.
 
 What failed or went unchecked
 -----------------------------
 
-* The routed repair has not ended, so the design has no final database, GDS or sign-off run.
+* The routed repair has not ended in the flow, so the design has no final database, GDS or sign-off run.
+* The retry loop's reading of a DRT-1231 was checked on the failing pin's name in the repair's database, not in a
+  run that stopped and routed again.
 * Skew, insertion delay, clock slew and the port-register window were not read on the routed tree.
 * The kit-update timing is of the routed database before its routed repair.
 * The fitted layer RC was judged on this one database; it was not tried in a flow run.

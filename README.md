@@ -80,9 +80,10 @@ Open (each is in signoff/pending or runs/):
 - The new RTL is routed in detail, along the pre-route stage's guides, with no router violation (2 h 52 min at
   twelve threads, 34.4 GB). On its extracted wires it reads -47.3 ps setup (TNS -0.19 ns) and -9.5 ps hold, and
   141 pins exceed the slew limit (runs/closure_extracted.rst). The routed repair reached +6.5 ps setup and +5.0 ps
-  hold on those wires, and its reroute of the changed nets then stopped on a pin without access point (DRT-1231).
-  Its retry now reads the pins from the router's output, and the nets beside each changed cell are rerouted too.
-  The second try was running when these figures were written, so there is still no final database of this RTL.
+  hold on those wires, and its reroute of the changed nets then stopped twice on a pin without access point
+  (DRT-1231) that no change was near. Its retry now reads the pins from the router's output and takes their nets'
+  wires off; a route with that net's wires taken off passed the point where both tries stopped. The stage has not
+  yet ended in the flow, so there is still no final database of this RTL.
 - SLVT clock buffers take 59 ps off the mean clk arrival at the tree stage (470.2 to 411.3 ps on the placement
   estimate), which still misses the insertion target of 375 ps. The flow keeps LVT buffers (runs/closure_routed.rst).
 - The egress change took `eg_ready` off the gate enables, but its hold multiplexers sit on the bank multiplexer path,
@@ -130,7 +131,9 @@ Verilog, Rumur (for `make model`) and the ASAP7 kit under `$FLOW_HOME/platforms/
 | `make bench` | `signoff run signoff/queue_manager.toml --only lock,design,bench,coverage,mutants` |
 
 `make -j 4 ci SIGNOFF_CORES=6` took 44 minutes (2,649 s) in the CI run of commit 35b3e37, against an aim of 20. The function checks run beside synthesis and placement, and the global placement of about 100,000 cells alone takes 27 minutes at four threads, so the aim is not met. `make signoff` took about 5.5
-hours from an empty build folder: 120 minutes of detailed routing at a 32 GB peak, and 101 minutes of checks. Each stage
+hours from an empty build folder on the RTL of commit 346c00a: 120 minutes of detailed routing at a 32 GB peak, and
+101 minutes of checks. On the RTL of commit 666d6cf the pre-route stage alone took 76 minutes and the detailed route
+2 h 52 min at 34.4 GB (runs/closure_extracted.rst), so the whole chain with the ECO runs over more than one session. Each stage
 runs at a fixed thread count (four through placement, twelve for detailed routing, six for the rest), because a stage
 repeats exactly only at a fixed count. Run no other detailed route or sign-off run beside a detailed route on a 48 GB
 machine.

@@ -62,15 +62,23 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Scan-enable nets as well: their pins lost their access points (DRT-1231) while the nets kept old wires
+set scan_enable {}
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] && [string match SDFH* [[$inst getMaster] getName]]} {
+    dict set scan_enable [[$iterm getNet] getName] [$iterm getNet]
+  }
+}
 set unwired 0
-dict for {name net} $changed {
+dict for {name net} [dict merge $changed $scan_enable] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr unwired
   }
 }
-puts "eco_routed: [llength $changed_insts] changed cells, [dict size $changed] changed nets, $unwired wires taken off"
+puts "eco_routed: [llength $changed_insts] changed cells, [dict size $changed] changed nets, [dict size $scan_enable] scan-enable nets, $unwired wires taken off"
 global_route -end_incremental
 puts "eco_routed: incremental global route at [expr {[clock seconds] - $stage_start}] s"
 global_connect

@@ -311,3 +311,13 @@ Every figure rests on the SRAMs' typical-only views and is an estimate.
      - the same DRT-1231, 6 minutes into the first pass; stopped
      - 15,045 um2 of cells, 56.3%
      - closure_extracted.rst
+   * - Closure: route of the repair's database, net26475 unwired
+     - 666d6cf, flow of 36889f4
+     - an experiment in a folder of its own
+     - not read
+     - not read
+     - not read
+     - none
+     - DRT-1231 on another scan-enable pin 34 minutes into the first pass
+     - 15,045 um2 of cells, 56.3%
+     - closure_extracted.rst

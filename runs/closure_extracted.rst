@@ -196,8 +196,13 @@ whole design on each run, and the kept wires of net26475 no longer meet an acces
 case that the tool notes describe for an ECO route on nets that were not touched.
 
 That database was then routed in detail, at twelve threads in a folder of its own, with the wires of net26475 taken
-off first. Both tries had stopped before 30% of the first pass; this route passed 40% of it with no DRT-1231, at
-28 GB. It was still running when this record was written.
+off first. Both tries had logged their error before 30% of the first pass; this route passed that point, but
+logged DRT-1231 on another pin 34 minutes in, at 30 GB::
+
+    [ERROR DRT-1231] Pin u_cell_allocator.free\[1056\]$_SDFF_PN1_/SE does not have access point
+
+Its net (net26966) had also kept its wires. Both failing pins are the scan-enable pins of scan flops; the design has
+17,018 of them, on 698 nets.
 
 .. list-table::
    :header-rows: 1
@@ -213,9 +218,11 @@ off first. Both tries had stopped before 30% of the first pass; this route passe
      - The error message holds only DRT-1231, and the printed name keeps the database's escapes.
    * - No reroute of the nets beside the changes (commit 5179aff, which takes back 8e89984 and e68009e there)
      - The pin that failed was not beside a change, and those 4,880 nets only added work to the route.
+   * - The 698 scan-enable nets lose their wires ahead of the route (commit 3b93e6b)
+     - Both pins without access point were scan-enable pins whose nets kept their wires, and each such pin costs a
+       try of about 40 minutes.
 
-With these changes the next run of the stage is expected to stop once on the same pin, take its net's wires off
-and route again; that has not run yet.
+The stage with these changes has not run yet.
 
 What failed or went unchecked
 -----------------------------

@@ -81,9 +81,10 @@ Open (each is in signoff/pending or runs/):
   twelve threads, 34.4 GB). On its extracted wires it reads -47.3 ps setup (TNS -0.19 ns) and -9.5 ps hold, and
   141 pins exceed the slew limit (runs/closure_extracted.rst). The routed repair reached +6.5 ps setup and +5.0 ps
   hold on those wires, and its reroute of the changed nets then stopped twice on a pin without access point
-  (DRT-1231) that no change was near. Its retry now reads the pins from the router's output and takes their nets'
-  wires off; a route with that net's wires taken off passed the point where both tries stopped. The stage has not
-  yet ended in the flow, so there is still no final database of this RTL.
+  (DRT-1231) that no change was near. A route with that net's wires taken off stopped on a second scan-enable pin.
+  The stage now reroutes the 698 scan-enable nets, and its retry reads any further pins from the router's output
+  and takes their nets' wires off. It has not yet ended in the flow, so there is still no final database of this
+  RTL.
 - SLVT clock buffers take 59 ps off the mean clk arrival at the tree stage (470.2 to 411.3 ps on the placement
   estimate), which still misses the insertion target of 375 ps. The flow keeps LVT buffers (runs/closure_routed.rst).
 - The egress change took `eg_ready` off the gate enables, but its hold multiplexers sit on the bank multiplexer path,

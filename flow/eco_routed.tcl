@@ -12,6 +12,9 @@ set stage_start [clock seconds]
 foreach corner $::loaded_corners {
   read_spef -corner $corner $build/5_3_eco.spef
 }
+# Nets that the repairs change take a placement estimate, and the others keep their extracted wires. With no source
+# set, the timer gave the new nets no wire at all: repair_design then drove a 34 fF net with an HB1xp67 (649 ps slew)
+est::set_parasitics_src placement
 report_stage 5_4_extracted [expr {[clock seconds] - $stage_start}]
 
 # Cells as routed

@@ -434,6 +434,19 @@ set changed {}
 foreach net [changed_nets] {
   dict set changed [$net getName] 1
 }
+# Scan-enable nets as well: in the frozen design's routed repair their pins lost their access points (DRT-1231) while
+# the nets kept their old wires
+set scan_enable 0
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] && [string match SDFH* [[$inst getMaster] getName]]} {
+    set name [[$iterm getNet] getName]
+    if {![dict exists $changed $name]} {
+      dict set changed $name 1
+      incr scan_enable
+    }
+  }
+}
 set kept 0
 set dropped 0
 foreach {name wire} $held {
@@ -446,7 +459,7 @@ foreach {name wire} $held {
     incr dropped
   }
 }
-puts "kit_eco: [dict size $changed] changed nets, $kept nets keep their wires, $dropped wires taken off"
+puts "kit_eco: [expr {[dict size $changed] - $scan_enable}] changed nets, $scan_enable more scan-enable nets, $kept nets keep their wires, $dropped wires taken off"
 global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $reports/kit_eco_repair_congestion.rpt
 check_placement -verbose
 global_connect

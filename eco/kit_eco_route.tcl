@@ -14,34 +14,45 @@ set stage_start [clock seconds]
 
 # Route the nets without wires in detail; every other net keeps its wires
 # The router can stop with DRT-1231 (a pin without access point) on a net that the ECO did not touch. The wires of
-# each net that it names are then taken off, and the route runs again.
-set route_log $reports/kit_eco_route_attempt.log
-foreach attempt {1 2 3 4} {
-  utl::teeFileBegin $route_log
+# each net that it names are then taken off, and the route runs again. The error carries only its code, so the
+# router writes to a file of its own, which names the pins.
+set attempts 0
+set access_rounds 8
+while 1 {
+  set route_log $eco/logs/kit_eco_detailed_route_[expr {$attempts + 1}].log
+  file delete $route_log
+  utl::redirectFileAppendBegin $route_log
   set failed [catch {
     detailed_route -output_drc $reports/kit_eco_drc.rpt -droute_end_iter $detailed_route_end_iteration -drc_report_iter_step 10 -verbose 1
   } message]
-  utl::teeFileEnd
+  utl::redirectFileEnd
+  set file [open $route_log]
+  set output [read $file]
+  close $file
+  puts -nonewline $output
   if {!$failed} {
     break
   }
-  set file [open $route_log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-  close $file
-  if {$attempt == 4 || ![llength $pins]} {
-    error "kit_eco_route: detailed routing failed in attempt $attempt: $message"
+  incr attempts
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {$attempts > $access_rounds || [llength $pins] == 0} {
+    error "kit_eco_route: detailed routing failed in attempt $attempts: $message"
   }
-  set unwired 0
-  foreach {match pin} $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr unwired
+  foreach {match pin_name} $pins {
+    # The router prints the database's own name, escapes included
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
     }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "kit_eco_route: detailed routing failed on $pin_name, which has no net: $message"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "kit_eco_route: $pin_name had no access point, wires of [$net getName] taken off, attempt [expr {$attempts + 1}]"
   }
-  puts "kit_eco_route: DRT-1231 on [expr {[llength $pins] / 2}] pins in attempt $attempt, $unwired wires taken off"
 }
 puts "kit_eco_route: detailed route at [expr {[clock seconds] - $stage_start}] s"
 check_antennas -report_file $reports/kit_eco_antennas.rpt

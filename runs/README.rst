@@ -321,3 +321,23 @@ Every figure rests on the SRAMs' typical-only views and is an estimate.
      - DRT-1231 on another scan-enable pin 34 minutes into the first pass
      - 15,045 um2 of cells, 56.3%
      - closure_extracted.rst
+   * - Closure: routed repair, third try
+     - 666d6cf, flow of 3b93e6b
+     - repair on extracted wires, scan-enable nets routed anew, then extracted
+     - -203.8 (new nets timed with no wire)
+     - -0.92
+     - +0.8
+     - none
+     - 0 (22,284 after the first pass), 1 h 33 min, 38.5 GB
+     - 15,045 um2 of cells, 56.3%
+     - closure_extracted.rst
+   * - Closure: routed repair, fourth try
+     - 666d6cf, flow of 00410d9
+     - repair with changed nets on placement estimates, routed and extracted
+     - -5.3
+     - -0.05
+     - -1.5
+     - none
+     - 0 (21,430 after the first pass)
+     - 15,064 um2 of cells, 56.3%
+     - closure_extracted.rst

@@ -222,14 +222,116 @@ Its net (net26966) had also kept its wires. Both failing pins are the scan-enabl
      - Both pins without access point were scan-enable pins whose nets kept their wires, and each such pin costs a
        try of about 40 minutes.
 
-The stage with these changes has not run yet.
+Routed repair, third try
+------------------------
+
+flow/eco_routed.tcl of commit 3b93e6b took the wires off the 698 scan-enable nets with the changed nets. The repair
+gave the figures of the first try once more, and the route ran to the end with no DRT-1231::
+
+    eco_routed: 496 changed cells, 1092 changed nets, 698 scan-enable nets, 1403 wires taken off
+    eco_routed: detailed route at 6569 s
+    5_4_eco_routed: 6825 s, setup WNS -203.8 ps TNS -924.3 ps (slow), hold WNS 0.8 ps TNS 0.0 ps (fast)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Violations after it
+   * - Pin access and track assignment
+     - 7 min
+     -
+   * - Passes 0 and 1
+     - 34 min, 34 min
+     - 22,284, 1,980
+   * - Passes 2 and 3
+     - 13 min, 9 min
+     - 1,205, 28
+   * - Passes 4 to 6 (guide and stubborn tiles)
+     - 3 min
+     - 8, 8, 0
+
+The route took 1 h 33 min at a peak of 38.5 GB. Hold came out met, but setup fell by 157 ps against the extracted
+start. The worst path ends at ``u_bank_5.u_data.u_macro/wd_in[159]``::
+
+    place32163/Y (BUFx10_ASAP7_75t_L)     4.6 fF   17.9 ps slew   1014.0 ps
+    wire49743/Y (HB1xp67_ASAP7_75t_L)    33.7 fF  649.1 ps slew   1265.2 ps
+    place32162/Y (BUFx10_ASAP7_75t_L)     3.8 fF   40.0 ps slew   1443.6 ps
+
+wire49743 is a buffer that the routed repair's repair_design put in, at (25.4, 177.1) um, to drive loads 137 um up
+and 37 um down. The stage read the extracted parasitics but set no estimate source, so the timer gave every net
+that a repair made no wire at all: with only pin loads, the weakest hold buffer met the slew limit. The same blind
+spot made the +6.5 ps of setup after the repair an overstatement. The sign-off run that the chain had started on
+this database was stopped.
+
+Routed repair, fourth try
+-------------------------
+
+flow/eco_routed.tcl of commit 00410d9 sets the placement source after reading the extracted parasitics, so that each
+net that a repair changes takes a placement estimate and the others keep their extracted wires. A scratch run of
+repair_design alone on the extracted start put a BUFx24 where wire49743 had been, and the chain's stage gave::
+
+    5_4_design: 326 s, setup WNS -47.3 ps TNS -159.8 ps (slow), hold WNS -9.5 ps TNS -107.2 ps (fast)
+    5_4_setup: 556 s, setup WNS 10.5 ps TNS 0.0 ps (slow), hold WNS -9.5 ps TNS -107.2 ps (fast)
+    5_4_hold: 586 s, setup WNS 10.5 ps TNS 0.0 ps (slow), hold WNS 5.0 ps TNS 0.0 ps (fast)
+    eco_routed: 459 changed cells, 953 changed nets, 698 scan-enable nets, 1258 wires taken off
+
+The route ran to the end with no DRT-1231 again, in 1 h 44 min at a peak of 39.1 GB: 21,430 violations after the
+first pass, then 1,791, 1,171, 30, 11, 6, 6 and 0. On the extracted wires, at each corner::
+
+    5_4_eco_routed: 7106 s, setup WNS -5.3 ps TNS -47.7 ps (slow), hold WNS -1.5 ps TNS -1.5 ps (fast)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Routed start (5_3_eco), extracted
+     - After the routed repair, extracted
+   * - Setup at SS
+     - -47.3 ps, TNS -188.1 ps
+     - -5.3 ps, TNS -47.7 ps, 16 endpoints
+   * - Setup at TT and FF
+     - not read
+     - +70.1 ps and +106.2 ps
+   * - Hold at SS, TT and FF
+     - -9.5 ps at FF, TNS -107.2 ps
+     - +6.7 ps, +2.9 ps and -1.5 ps (one endpoint)
+   * - Slew over 320 ps at SS
+     - 141 pins, worst 395.6 ps
+     - 2 pins, worst 332.9 ps
+
+The worst setup paths run from the input ``eg_ready`` (812 ps of external delay) through a BUFx24 with 53 loads into
+the hold multiplexers of the egress registers on the gated egress clock, whose cells are all SLVT already. The
+estimate of the changed nets was 15.8 ps optimistic for setup (+10.5 ps against -5.3 ps) and 6.5 ps for hold. The
+hold miss is the scan path from ``u_enqueue.record[42]`` through wire49945 into ``u_class_queues.class_tail[41]/SI``,
+and both slew pins sit on hold44935 (HB4xp67, RVT), which drives ``u_enqueue.describe_packet[65]/SI``.
+
+The chain went on to finish (6_final, the same figures) and started the frozen sign-off run, which had not ended
+when this record was written; its checks that had ended (lock, size, design, structure, equiv, coverage, crossings,
+bench, lvs, grid and gatesim) passed.
+
+A Vt-only repair on the routed database
+---------------------------------------
+
+A cell of another Vt has the same footprint and pin shapes in the kit; only its implant layer differs. So a change of
+Vt keeps every wire and the extraction valid, and needs no route. flow/eco_vt.tcl tries that on the routed repair's
+database: Vt swaps alone for setup, one Vt step slower on a data cell with setup slack for each hold miss, and a
+faster Vt for the driver of each pin over the slew limit. A trial run in a folder of its own gave::
+
+    5_5_setup: 408 s, setup WNS -5.3 ps TNS -42.7 ps (slow), hold WNS -1.5 ps TNS -1.5 ps (fast)
+
+Vt swaps took 6 cells and 5 ps of TNS, but not the worst path, whose cells are all SLVT. The first trial crashed in
+the global router's callback on the first swap (``addDirtyNet``), so the stage now holds the router in its
+incremental mode, and a second trial stopped on a variable that the setup procedure keeps to itself; the hold and
+slew steps had not run when this record was written. The stage is not yet part of the chain.
 
 What failed or went unchecked
 -----------------------------
 
-* The routed repair has not ended in the flow, so the design has no final database, GDS or sign-off run.
-* The retry loop's reading of a DRT-1231 was checked on the failing pin's name in the repair's database, not in a
-  run that stopped and routed again.
+* The routed design misses setup by 5.3 ps on 16 endpoints and hold by 1.5 ps on one, and 2 pins are over the slew
+  limit, so it is not signed off; the frozen sign-off run of it had not ended.
+* The routed repair's estimate of the nets that it changes was 15.8 ps optimistic for setup.
+* flow/eco_vt.tcl has not run to the end, and its hold and slew steps are untried.
 * Skew, insertion delay, clock slew and the port-register window were not read on the routed tree.
 * The kit-update timing is of the routed database before its routed repair.
 * The fitted layer RC was judged on this one database; it was not tried in a flow run.

@@ -18,18 +18,18 @@ Each figure names its run. Unless the row says otherwise, the figures come from 
 SIGNOFF_FLAGS=--record` run from an empty build folder, on the RTL of commit 346c00a through the flow of commit
 19e23bf (runs/final_signoff.rst, runs/signoff.csv). The design is not signed off: the run ends in SIGNOFF FAIL on slack, clocks and electrical, and each
 of those misses now stands in signoff/pending. The RTL and flow have changed since for closure (below), and the
-changed design has been routed in detail and extracted, but not yet repaired on its extracted wires, finished or
+changed design has been routed in detail, repaired on its extracted wires, routed again and finished, but not yet
 signed off (runs/closure_clock_tree.rst, runs/closure_routing.rst, runs/closure_routed.rst,
 runs/closure_extracted.rst). Its figures stand in the rows below with the RTL commit 666d6cf named, and none of them
 is a sign-off figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk | 800 MHz at SS, 0.63 V, 100 C, 5% OCV | WNS -388 ps placed (repair_design only), -84.2 ps after the clock tree and repair, -73.8 ps after repair at global route, -40.7 ps after the clock balance and repair (placement estimate), -95.9 ps at sign-off on 422 endpoints; RTL of 666d6cf: +3.2 ps after the pre-route stage (global-route estimate), -47.3 ps routed and extracted, +6.5 ps after the routed repair ahead of its reroute | runs/final_signoff.rst, runs/closure_routed.rst, runs/closure_extracted.rst | |
-| Hold | met at every corner | -18.6 ps at SS, -10.0 ps at TT, -11.5 ps at FF at sign-off, on 15 to 29 endpoints; RTL of 666d6cf: -9.5 ps at FF routed and extracted, +5.0 ps after the routed repair ahead of its reroute | runs/final_signoff.rst, runs/closure_extracted.rst |
+| clk | 800 MHz at SS, 0.63 V, 100 C, 5% OCV | WNS -388 ps placed (repair_design only), -84.2 ps after the clock tree and repair, -73.8 ps after repair at global route, -40.7 ps after the clock balance and repair (placement estimate), -95.9 ps at sign-off on 422 endpoints; RTL of 666d6cf: +3.2 ps after the pre-route stage (global-route estimate), -47.3 ps routed and extracted, -5.3 ps (TNS -47.7 ps, 16 endpoints) after the routed repair, routed and extracted | runs/final_signoff.rst, runs/closure_routed.rst, runs/closure_extracted.rst |
+| Hold | met at every corner | -18.6 ps at SS, -10.0 ps at TT, -11.5 ps at FF at sign-off, on 15 to 29 endpoints; RTL of 666d6cf: -9.5 ps at FF routed and extracted; after the routed repair, routed and extracted, +6.7 ps at SS, +2.9 ps at TT and -1.5 ps at FF on one endpoint | runs/final_signoff.rst, runs/closure_extracted.rst |
 | Port-register window | within 62.5 ps of the mean arrival | met at sign-off (clocks check); 439.7 to 543.6 ps after the clock balance on the placement estimate | runs/final_signoff.rst |
 | Clock slew | at most 60 ps at TT | 150.8 ps on 4 of 16,953 clock pins | runs/final_signoff.rst |
-| Signal slew | at most 0.32 ns | 1,138 pins over at SS, worst 0.468 ns; RTL of 666d6cf: 141 pins over, worst 0.396 ns, routed and extracted before the routed repair | runs/final_signoff.rst, runs/closure_extracted.rst |
+| Signal slew | at most 0.32 ns | 1,138 pins over at SS, worst 0.468 ns; RTL of 666d6cf: 141 pins over, worst 0.396 ns, routed and extracted before the routed repair; 2 pins over, worst 0.333 ns, after it | runs/final_signoff.rst, runs/closure_extracted.rst |
 | Ingress rate | 1 cell per cycle, uncontended | 1.0000 | sign-off bench of this run |
 | Egress rate | 1 cell per cycle, uncontended | 1.0000 | sign-off bench of this run |
 | Walk | 1 hop every 2 cycles | 2.0 cycles per hop | sign-off bench of this run |
@@ -79,12 +79,12 @@ Open (each is in signoff/pending or runs/):
   worse, so these figures carry that much noise.
 - The new RTL is routed in detail, along the pre-route stage's guides, with no router violation (2 h 52 min at
   twelve threads, 34.4 GB). On its extracted wires it reads -47.3 ps setup (TNS -0.19 ns) and -9.5 ps hold, and
-  141 pins exceed the slew limit (runs/closure_extracted.rst). The routed repair reached +6.5 ps setup and +5.0 ps
-  hold on those wires, and its reroute of the changed nets then stopped twice on a pin without access point
-  (DRT-1231) that no change was near. A route with that net's wires taken off stopped on a second scan-enable pin.
-  The stage now reroutes the 698 scan-enable nets, and its retry reads any further pins from the router's output
-  and takes their nets' wires off. It has not yet ended in the flow, so there is still no final database of this
-  RTL.
+  141 pins exceed the slew limit (runs/closure_extracted.rst). The routed repair now routes the 698 scan-enable
+  nets anew, which ended the stops on pins without access point (DRT-1231), and estimates the nets that it changes
+  on placement wires: without that it gave new nets no wire, and the design fell to -203.8 ps. Routed again and
+  extracted, the design reads -5.3 ps setup (TNS -47.7 ps, 16 endpoints from `eg_ready`), -1.5 ps hold at FF on
+  one endpoint and 2 pins over the slew limit. It is finished, and its sign-off run had not ended at this landing.
+  A Vt-only repair that needs no route (flow/eco_vt.tcl) is written and partly tried; it is not in the chain.
 - SLVT clock buffers take 59 ps off the mean clk arrival at the tree stage (470.2 to 411.3 ps on the placement
   estimate), which still misses the insertion target of 375 ps. The flow keeps LVT buffers (runs/closure_routed.rst).
 - The egress change took `eg_ready` off the gate enables, but its hold multiplexers sit on the bank multiplexer path,

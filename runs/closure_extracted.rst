@@ -320,10 +320,18 @@ faster Vt for the driver of each pin over the slew limit. A trial run in a folde
 
     5_5_setup: 408 s, setup WNS -5.3 ps TNS -42.7 ps (slow), hold WNS -1.5 ps TNS -1.5 ps (fast)
 
-Vt swaps took 6 cells and 5 ps of TNS, but not the worst path, whose cells are all SLVT. The first trial crashed in
-the global router's callback on the first swap (``addDirtyNet``), so the stage now holds the router in its
-incremental mode, and a second trial stopped on a variable that the setup procedure keeps to itself; the hold and
-slew steps had not run when this record was written. The stage is not yet part of the chain.
+Vt swaps took 6 cells and 5 ps of TNS, but not the worst path, whose cells are all SLVT. Earlier trials crashed in
+the global router's callback on the first swap (``addDirtyNet``) and in ``sta::Path::vertex`` on paths that went
+stale once slack was asked for; the stage now holds the router in its incremental mode and reads each path's
+drivers before it asks for slack. A trial of the hold and slew steps alone, setup left out, gave::
+
+    eco_vt: 5 hold swaps in 2 rounds
+    5_5_hold: 330 s, setup WNS -1179.2 ps TNS -4764.4 ps (slow), hold WNS 3.0 ps TNS 0.0 ps (fast)
+    eco_vt: 1 slew swaps, 0 pins still over the limit
+
+Hold and slew were met, but setup fell by more than a nanosecond after five Vt steps of about 10 ps each, so the
+report cannot be right as it stands, or a swap reached a cell that it should not; the cause is not traced. The
+stage is not part of the chain.
 
 What failed or went unchecked
 -----------------------------
@@ -331,7 +339,7 @@ What failed or went unchecked
 * The routed design misses setup by 5.3 ps on 16 endpoints and hold by 1.5 ps on one, and 2 pins are over the slew
   limit, so it is not signed off; the frozen sign-off run of it had not ended.
 * The routed repair's estimate of the nets that it changes was 15.8 ps optimistic for setup.
-* flow/eco_vt.tcl has not run to the end, and its hold and slew steps are untried.
+* flow/eco_vt.tcl met hold and slew in a trial but its setup figure fell to -1,179 ps, not traced.
 * Skew, insertion delay, clock slew and the port-register window were not read on the routed tree.
 * The kit-update timing is of the routed database before its routed repair.
 * The fitted layer RC was judged on this one database; it was not tried in a flow run.

@@ -84,7 +84,8 @@ Open (each is in signoff/pending or runs/):
   on placement wires: without that it gave new nets no wire, and the design fell to -203.8 ps. Routed again and
   extracted, the design reads -5.3 ps setup (TNS -47.7 ps, 16 endpoints from `eg_ready`), -1.5 ps hold at FF on
   one endpoint and 2 pins over the slew limit. It is finished, and its sign-off run had not ended at this landing.
-  A Vt-only repair that needs no route (flow/eco_vt.tcl) is written and partly tried; it is not in the chain.
+  A Vt-only repair that needs no route (flow/eco_vt.tcl) met hold and slew in a trial, but its setup figure fell
+  to -1,179 ps, not yet traced; it is not in the chain.
 - SLVT clock buffers take 59 ps off the mean clk arrival at the tree stage (470.2 to 411.3 ps on the placement
   estimate), which still misses the insertion target of 375 ps. The flow keeps LVT buffers (runs/closure_routed.rst).
 - The egress change took `eg_ready` off the gate enables, but its hold multiplexers sit on the bank multiplexer path,

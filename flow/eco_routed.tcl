@@ -1,5 +1,6 @@
 # Routed design repair
-# A pass file sets eco_stage, eco_start, eco_setup_margin and eco_hold_margin, then sources this one
+# A pass file sets eco_stage, eco_start, eco_setup_margin, eco_hold_margin and eco_port_hold_margin, then sources
+# this one
 source flow/setup.tcl
 read_libraries {slow typical fast}
 read_db $build/$eco_start.odb
@@ -17,6 +18,36 @@ foreach corner $::loaded_corners {
 # set, the timer gave the new nets no wire at all: repair_design then drove a 34 fF net with an HB1xp67 (649 ps slew)
 est::set_parasitics_src placement
 report_stage ${eco_stage}_extracted [expr {[clock seconds] - $stage_start}]
+
+# Hold margin on the data inputs
+# Sign-off picks the reference register of the port budgets at each corner on its own, and the flow one register for
+# all three corners; the early clock arrivals of the two lay up to 13.3 ps apart. The stage's hold figures count it.
+if {$eco_port_hold_margin > 0} {
+  set references {}
+  foreach {key pin} [array get ::clock_arrival::chosen] {
+    dict lappend references [lindex [split $key ,] 0] $pin
+  }
+  # The SDC's hclk inputs: the AHB inputs and the last scan chain's input
+  set hclk_inputs [concat [get_ports -quiet ahb_*] [get_ports {scan_in[7]}]]
+  foreach clock {clk hclk} {
+    if {![dict exists $references $clock] || [llength [dict get $references $clock]] != 1} {
+      error "eco_routed: the port budgets of $clock have no single reference register"
+    }
+    set ports {}
+    foreach port [all_inputs] {
+      set name [get_full_name $port]
+      if {$name in {clk hclk rst_n hrst_n scan_en test_mode}} {
+        continue
+      }
+      if {($port in $hclk_inputs) == ($clock eq "hclk")} {
+        lappend ports $port
+      }
+    }
+    set_input_delay -clock $clock -reference_pin [dict get $references $clock] -min [expr {-$eco_port_hold_margin}] $ports
+    puts "eco_routed: $eco_port_hold_margin ps of hold margin on [llength $ports] $clock inputs"
+  }
+  report_stage ${eco_stage}_port_margin [expr {[clock seconds] - $stage_start}]
+}
 
 # Cells as routed
 set before {}

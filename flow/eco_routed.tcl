@@ -5,23 +5,26 @@ source flow/setup.tcl
 read_libraries {slow typical fast}
 read_db $build/$eco_start.odb
 set ::clock_tree_built 1
-setup_timing
-set_routing_layers -signal $min_routing_layer-[lindex $signal_layers end] -clock $min_clock_layer-[lindex $signal_layers end]
-set block [ord::get_db_block]
 set stage_start [clock seconds]
 
 # Extracted wires at each corner, as sign-off reads them
+# They come before the constraints, because the port budgets take the register nearest the mean clock arrival when
+# the SDC is read, and on unextracted wires that register lay 13 ps off the mean at FF
 foreach corner $::loaded_corners {
   read_spef -corner $corner $build/$eco_start.spef
 }
+setup_timing
+set_routing_layers -signal $min_routing_layer-[lindex $signal_layers end] -clock $min_clock_layer-[lindex $signal_layers end]
+set block [ord::get_db_block]
 # Nets that the repairs change take a placement estimate, and the others keep their extracted wires. With no source
 # set, the timer gave the new nets no wire at all: repair_design then drove a 34 fF net with an HB1xp67 (649 ps slew)
 est::set_parasitics_src placement
 report_stage ${eco_stage}_extracted [expr {[clock seconds] - $stage_start}]
 
 # Hold margin on the data inputs
-# Sign-off picks the reference register of the port budgets at each corner on its own, and the flow one register for
-# all three corners; the early clock arrivals of the two lay up to 13.3 ps apart. The stage's hold figures count it.
+# Sign-off picks the port budgets' reference register at each corner on its own, and the flow one register for all
+# three corners. Among the registers within 2 ps of the mean, early arrivals span 4.5 ps at FF and 5.7 ps at SS.
+# The stage's hold figures count the margin.
 if {$eco_port_hold_margin > 0} {
   set references {}
   foreach {key pin} [array get ::clock_arrival::chosen] {

@@ -5,6 +5,6 @@ set eco_start 5_4_eco_routed
 # estimate, so this pass keeps 20 ps and 10 ps; all other nets are extracted
 set eco_setup_margin 20
 set eco_hold_margin 10
-# Sign-off's own reference registers read the data inputs' hold up to 13.3 ps worse than the flow
-set eco_port_hold_margin 15
+# Sign-off's reference register of each corner can lie up to 5.7 ps earlier than the flow's
+set eco_port_hold_margin 5
 source flow/eco_routed.tcl

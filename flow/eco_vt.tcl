@@ -5,16 +5,17 @@ source flow/setup.tcl
 read_libraries {slow typical fast}
 read_db $build/$::env(VT_IN).odb
 set ::clock_tree_built 1
-setup_timing
-set block [ord::get_db_block]
-set db [ord::get_db]
 set stage_start [clock seconds]
-source flow/dont_use.tcl
 
 # A Vt swap keeps every pin and wire: the kit's cells differ across Vts only in their implant layers
+# The wires come before the constraints, so that the port budgets' reference register is chosen on them
 foreach corner $::loaded_corners {
   read_spef -corner $corner $build/5_5_eco_routed.spef
 }
+setup_timing
+set block [ord::get_db_block]
+set db [ord::get_db]
+source flow/dont_use.tcl
 set round [expr {[info exists ::env(VT_ROUND)] ? $::env(VT_ROUND) : 0}]
 report_stage 5_6_vt_$round [expr {[clock seconds] - $stage_start}]
 

@@ -3,6 +3,10 @@ source flow/setup.tcl
 read_libraries {slow typical fast}
 read_db $build/5_6_vt.odb
 set ::clock_tree_built 1
+# The routed repair's wires, which fill leaves alone, so that the port budgets' reference register is chosen on them
+foreach corner $::loaded_corners {
+  read_spef -corner $corner $build/5_5_eco_routed.spef
+}
 setup_timing
 set stage_start [clock seconds]
 

@@ -1,6 +1,6 @@
 # Routed design repair
-# A pass file sets eco_stage, eco_start, eco_setup_margin, eco_hold_margin and eco_port_hold_margin, then sources
-# this one
+# A pass file sets eco_stage, eco_start, eco_setup_margin, eco_hold_margin, eco_port_hold_margin and
+# eco_clock_sinks, then sources this one
 source flow/setup.tcl
 read_libraries {slow typical fast}
 read_db $build/$eco_start.odb
@@ -50,6 +50,55 @@ if {$eco_port_hold_margin > 0} {
     puts "eco_routed: $eco_port_hold_margin ps of hold margin on [llength $ports] $clock inputs"
   }
   report_stage ${eco_stage}_port_margin [expr {[clock seconds] - $stage_start}]
+}
+
+# Register clock pins on the tree's trunk nets move to the nearest leaf net of their tree
+# The tree stage left u_enqueue.packets_in_event on a level-6 net, 138 um from its driver, at 213.6 ps of clock
+# slew at TT, and u_dequeue.remaining[9] on another, at 85.7 ps
+set clock_sink_nets {}
+if {$eco_clock_sinks} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> tree]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          dict lappend leaves $tree [list [$inst getLocation] [$iterm getNet]]
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set trunk [$clock_pin getNet]
+    set tree ""
+    foreach iterm [$trunk getITerms] {
+      if {[$iterm isOutputSignal]} {
+        regexp {^clkbuf_[0-9]+_[0-9]+_[0-9]+_(.+)$} [[$iterm getInst] getName] -> tree
+      }
+    }
+    if {$tree eq "" || ![dict exists $leaves $tree]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set nearest ""
+    foreach leaf [dict get $leaves $tree] {
+      lassign [lindex $leaf 0] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest [lindex $leaf 1]
+        set nearest_distance $distance
+      }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $nearest
+    dict set clock_sink_nets [$trunk getName] $trunk
+    dict set clock_sink_nets [$nearest getName] $nearest
+    puts "eco_routed: [$inst getName] moves from [$trunk getName] to [$nearest getName], [format %.1f [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]] um away"
+  }
+  report_stage ${eco_stage}_clock_sinks [expr {[clock seconds] - $stage_start}]
 }
 
 # Cells as routed
@@ -136,14 +185,14 @@ foreach inst [$block getInsts] {
   }
 }
 set unwired 0
-dict for {name net} [dict merge $changed $scan_enable] {
+dict for {name net} [dict merge $changed $scan_enable $clock_sink_nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr unwired
   }
 }
-puts "eco_routed: [llength $changed_insts] changed cells, [dict size $changed] changed nets, [dict size $scan_enable] scan-enable nets, $unwired wires taken off"
+puts "eco_routed: [llength $changed_insts] changed cells, [dict size $changed] changed nets, [dict size $scan_enable] scan-enable nets, [dict size $clock_sink_nets] clock nets, $unwired wires taken off"
 global_route -end_incremental
 puts "eco_routed: incremental global route at [expr {[clock seconds] - $stage_start}] s"
 global_connect

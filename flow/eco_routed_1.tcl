@@ -8,4 +8,6 @@ set eco_setup_margin 10
 set eco_hold_margin 5
 # No extra margin on the data inputs
 set eco_port_hold_margin 0
+# Register clock pins stay where the tree put them
+set eco_clock_sinks 0
 source flow/eco_routed.tcl

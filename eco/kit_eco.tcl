@@ -7,10 +7,26 @@ set reports $eco/reports
 file mkdir $reports
 read_db $eco/start.odb
 set ::clock_tree_built 1
-setup_timing
 set block [ord::get_db_block]
 set db [ord::get_db]
 set stage_start [clock seconds]
+
+# Time the start at the new capacitance, on the wires that eco/kit_eco_start.tcl extracted with the changed rules
+# They come before the constraints, so that the port budgets' reference register is chosen on them. A start without
+# detailed wires, such as a global-route database, is routed globally and timed on estimates instead.
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  foreach corner $::loaded_corners {
+    read_spef -corner $corner $eco/start.spef
+  }
+}
+setup_timing
 
 # Take the kit update's layer RC and banned cells
 source $kit/setRC.tcl
@@ -22,22 +38,10 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 remove_fillers
 
-# Time the start at the new capacitance, on the wires that eco/kit_eco_start.tcl extracted with the changed rules
-# A start without detailed wires, such as a global-route database, is routed globally and timed on estimates instead
-set routed 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
 if {$routed} {
   # Load the start's guides into the global router, whose callbacks otherwise crash on the first resized cell
   if {![grt::have_routes]} {
     error "kit_eco: $eco/start.odb has detailed wires but no guides"
-  }
-  foreach corner $::loaded_corners {
-    read_spef -corner $corner $eco/start.spef
   }
 } else {
   puts "kit_eco: the start has no detailed wires, so it is routed globally and timed on global-route estimates"

@@ -6,8 +6,6 @@ set eco $build/eco
 set reports $eco/reports
 read_db $eco/kit_eco_route.odb
 set ::clock_tree_built 1
-setup_timing
-source $kit/setRC.tcl
 set stage_start [clock seconds]
 
 # Fill the empty sites with the fillers of every Vt, as the frozen flow does
@@ -32,6 +30,9 @@ write_spef $eco/final.spef
 foreach corner $::loaded_corners {
   read_spef -corner $corner $eco/final.spef
 }
+# The constraints follow the wires, so that the port budgets' reference register is chosen on them
+setup_timing
+source $kit/setRC.tcl
 
 # Report timing on the extracted wires
 report_checks -path_delay max -group_path_count 10 -scenes slow -format full_clock_expanded > $reports/kit_eco_final_timing.rpt

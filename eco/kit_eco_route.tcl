@@ -6,8 +6,6 @@ set eco $build/eco
 set reports $eco/reports
 read_db $eco/kit_eco_repair.odb
 set ::clock_tree_built 1
-setup_timing
-source $kit/setRC.tcl
 set_routing_layers -signal $min_routing_layer-[lindex $signal_layers end] -clock $min_clock_layer-[lindex $signal_layers end]
 set block [ord::get_db_block]
 set stage_start [clock seconds]
@@ -65,6 +63,9 @@ write_spef $eco/kit_eco_route.spef
 foreach corner $::loaded_corners {
   read_spef -corner $corner $eco/kit_eco_route.spef
 }
+# The constraints follow the wires, so that the port budgets' reference register is chosen on them
+setup_timing
+source $kit/setRC.tcl
 report_checks -path_delay max -group_path_count 10 -scenes slow -format full_clock_expanded > $reports/kit_eco_route_timing.rpt
 report_checks -path_delay min -group_path_count 10 -scenes fast -format full_clock_expanded >> $reports/kit_eco_route_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/kit_eco_route_timing.rpt

@@ -7,8 +7,6 @@ set reports $eco/reports
 file mkdir $reports
 read_db $eco/start.odb
 set ::clock_tree_built 1
-setup_timing
-source $kit/setRC.tcl
 set stage_start [clock seconds]
 
 # Extract the frozen design with the changed rules and read the result at each corner
@@ -20,6 +18,9 @@ write_spef $eco/start.spef
 foreach corner $::loaded_corners {
   read_spef -corner $corner $eco/start.spef
 }
+# The constraints follow the wires, so that the port budgets' reference register is chosen on them
+setup_timing
+source $kit/setRC.tcl
 
 # Report the frozen design at the new capacitance
 report_checks -path_delay max -group_path_count 10 -scenes slow -format full_clock_expanded > $reports/kit_eco_start_timing.rpt

@@ -8,6 +8,7 @@ set eco_setup_margin 10
 set eco_hold_margin 5
 # No extra margin on the data inputs
 set eco_port_hold_margin 0
-# Register clock pins stay where the tree put them
-set eco_clock_sinks 0
+# Register clock pins on trunk nets move to a leaf net here, so that the second pass repairs on the changed clock
+# nets' extracted wires
+set eco_clock_sinks 1
 source flow/eco_routed.tcl

@@ -7,6 +7,6 @@ set eco_setup_margin 20
 set eco_hold_margin 10
 # Sign-off's reference register of each corner can lie up to 5.7 ps earlier than the flow's
 set eco_port_hold_margin 5
-# Register clock pins on trunk nets move to a leaf net
-set eco_clock_sinks 1
+# The first pass has moved the register clock pins off the trunk nets
+set eco_clock_sinks 0
 source flow/eco_routed.tcl

@@ -361,3 +361,23 @@ Every figure rests on the SRAMs' typical-only views and is an estimate.
      - not routed in detail
      - 14,845 um2 of cells, 56.1%
      - vt_repair.rst
+   * - Closure: routed repairs, Vt stage and sign-off
+     - 666d6cf, flow of 72ec5f2
+     - finish after both routed repairs and the Vt stage; sign-off run
+     - +7.5 at sign-off (+2.1 in the flow)
+     - 0
+     - -3.9 at sign-off (19 endpoints), -1.2 at SS
+     - none
+     - 0
+     - 15,079 um2 of cells, 56.3%
+     - closure_signoff.rst
+   * - Closure: second routed repair again, wires before constraints
+     - 666d6cf, flow of 98144fc
+     - second routed repair, Vt stage and finish rerun on the first pass's database; flow's reading
+     - +11.3
+     - 0
+     - -5.6 (6 endpoints, scan hops)
+     - none
+     - 0
+     - 15,087 um2 of cells, 56.3%
+     - closure_signoff.rst

@@ -143,6 +143,41 @@ The fix (commit 24e0252): the routed repairs, the Vt stage and the finish read t
 the second routed repair lowers the data inputs' minimum delay by 5 ps more, the larger of the two spreads. The
 stages before detailed routing still pick the register on their first wire estimate.
 
+Second routed repair again, wires first
+---------------------------------------
+
+``make -o build/qm/5_4_eco_routed.odb build/qm/final.odb build/qm/final.gds`` on the flow of commit 98144fc reran
+the second routed repair, the Vt stage and the finish in the same folder, keeping the first pass's database (the
+``-o`` keeps make from rerunning that pass, whose script changed only where its settings leave it alone). Read with
+the wires first, the first pass's database reads -3.7 ps of setup and -6.8 ps of hold at FF, against -5.3 ps and
+-1.5 ps in the old order. The pass's lines::
+
+    5_5_extracted:   134 s, setup WNS -3.7 ps TNS -5.0 ps, hold WNS -6.8 ps TNS -121.7 ps
+    eco_routed: 5 ps of hold margin on 302 clk inputs, and on 53 hclk inputs
+    5_5_port_margin: 155 s, hold WNS -11.8 ps TNS -335.2 ps
+    eco_routed: u_dequeue.remaining[9] moves from clknet_6_38_0_clk to clknet_leaf_36_clk, 3.7 um away
+    eco_routed: u_enqueue.packets_in_event moves from clknet_6_52_0_clk to clknet_leaf_2_clk, 57.2 um away
+    5_5_legal_1:     455 s, setup WNS 20.1 ps TNS 0.0 ps, hold WNS 10.0 ps TNS 0.0 ps
+    eco_routed: 431 changed cells, 987 changed nets, 698 scan-enable nets, 4 clock nets, 1454 wires taken off
+    5_5_eco_routed:  3176 s, setup WNS 11.3 ps TNS 0.0 ps, hold WNS -5.6 ps TNS -19.6 ps
+    6_final:         258 s, setup WNS 11.3 ps TNS 0.0 ps, hold WNS -5.6 ps TNS -19.6 ps, cells 15087 um2, 56.3%
+
+The detailed route took 37 min 25 s at a peak of 38.8 GB (11,190, 824, 490, 10 and 0 violations after its passes).
+The Vt stage found nothing to swap in its three rounds.
+
+Setup gained 9.2 ps in the flow's reading. Hold now misses on scan hops: ``u_bank_3.held_request_word[8]`` QN
+straight into ``g_bank_7.u_bank_7.held_request_address[6]`` SI, -5.6 ps at FF, and five more endpoints under 0. The
+launch clock runs through ``clkbuf_6_52_0_clk``, whose net lost the 138 um branch to ``packets_in_event`` in this
+pass, and the capture through a leaf that takes 65.3 ps at FF. The repair saw that trunk net on a placement
+estimate and left these hops at +10 ps; routed and extracted, the branchless net is faster. A scan hop has no data
+cell, so the Vt stage cannot slow it. The likely fix, in the flow now (not run): the first routed repair moves the
+register clock pins, so that the second repairs on the changed clock nets' extracted wires.
+
+``signoff run --only timing`` on this finish (folder build/qm/signoff/rerun) was started at the end of the session
+and had not ended when the session closed, so the rerun has no sign-off verdict; its figures above are the flow's.
+In the flow's reading with the wires first, no register clock pin is over 45 ps at TT, and the clock report gives
+clk skew 249.2 ps and mean insertion 440.9 ps at SS, and a 4.2% SLVT share.
+
 Kit update ECO on a routed start
 --------------------------------
 
@@ -164,13 +199,17 @@ of its own, took this chain's 5_3_eco database as its start, because no finish e
      - 0 banned left; 944 other instances changed (753 added, 2 removed, 189 resized, 60 moved), 1.08% against 3%;
        54,753 nets to reroute
 
-The ECO's detailed route did not run in this side run. Beside the sign-off run, ``make
-build/qm/eco/kit_eco_repair.odb`` then built the ECO's start and repair from this finish: setup +9.0 ps and hold
+After the change of order above, the start stage ran again in the side folder with the wires read before the
+constraints: setup -85.3 ps (TNS -3.89 ns) and hold -13.3 ps (TNS -0.46 ns) at the new capacitance. The ECO's
+detailed route did not run in this side run. Beside the sign-off run, ``make
+build/qm/eco/kit_eco_repair.odb`` then built the ECO's start and repair from the sign-off run's finish: setup +9.0 ps and hold
 +10.0 ps on the estimate, 59,926 changed nets and 54,551 wires taken off. Its route did not run, because the
-frozen design changes with the fix below.
+frozen design changes with the fix above.
 
 Not checked
 -----------
 
-- The ECO's detailed route, finish, count and sign-off.
-- The finish's scan flush and floorplan check: the make run was stopped after its sign-off to start the fix.
+- The rerun's finish went through the timing group of sign-off only; its function, layout and deck checks, scan
+  flush and floorplan check did not run.
+- The flow's change that moves the clock pins in the first routed repair has not run.
+- The ECO's detailed route, finish, count and sign-off, and the hand-off views from a routed database.

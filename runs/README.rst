@@ -373,7 +373,7 @@ Every figure rests on the SRAMs' typical-only views and is an estimate.
      - closure_signoff.rst
    * - Closure: second routed repair again, wires before constraints
      - 666d6cf, flow of 98144fc
-     - second routed repair, Vt stage and finish rerun on the first pass's database; flow's reading
+     - second routed repair, Vt stage and finish rerun on the first pass's database; signoff run --only timing
      - +11.3
      - 0
      - -5.6 (6 endpoints, scan hops)

@@ -173,10 +173,24 @@ estimate and left these hops at +10 ps; routed and extracted, the branchless net
 cell, so the Vt stage cannot slow it. The likely fix, in the flow now (not run): the first routed repair moves the
 register clock pins, so that the second repairs on the changed clock nets' extracted wires.
 
-``signoff run --only timing`` on this finish (folder build/qm/signoff/rerun) was started at the end of the session
-and had not ended when the session closed, so the rerun has no sign-off verdict; its figures above are the flow's.
-In the flow's reading with the wires first, no register clock pin is over 45 ps at TT, and the clock report gives
-clk skew 249.2 ps and mean insertion 440.9 ps at SS, and a 4.2% SLVT share.
+``signoff run --only timing`` on this finish (folder build/qm/signoff/rerun) read what the flow reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+   * - slack
+     - setup met: +11.3 ps at SS, +90.0 ps at TT, +127.0 ps at FF; hold met at SS (+10.3 ps) and TT (+2.6 ps), and
+       -5.6 ps at FF on 6 endpoints (19.7 ps in all), the scan hop above first, in both modes
+   * - electrical, parasitics, corners
+     - passed
+   * - clocks, sdc, constrained, exceptions
+     - not ended when the session closed
+
+The input ports now meet hold at sign-off, and the flow's hold at FF equals sign-off's to 0.01 ps. In the flow's
+reading, no register clock pin is over 45 ps at TT; the clock report gives clk skew 249.2 ps and mean insertion
+440.9 ps at SS, and a 4.2% SLVT share.
 
 Kit update ECO on a routed start
 --------------------------------
@@ -209,7 +223,7 @@ frozen design changes with the fix above.
 Not checked
 -----------
 
-- The rerun's finish went through the timing group of sign-off only; its function, layout and deck checks, scan
-  flush and floorplan check did not run.
+- The rerun's finish went through part of sign-off's timing group only (above); its function, layout and deck
+  checks, scan flush and floorplan check did not run.
 - The flow's change that moves the clock pins in the first routed repair has not run.
 - The ECO's detailed route, finish, count and sign-off, and the hand-off views from a routed database.

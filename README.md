@@ -20,13 +20,13 @@ Each figure names its run. Unless the row says otherwise, the figures come from 
 runs/chain_restart.rst, and a second `make signoff` went on from the detailed route in the same folder. The design is
 not signed off: that run ends in SIGNOFF FAIL on hold (-1.2 ps at SS and -3.9 ps at FF, on input ports) with the
 clock slew row open. The entries marked "rerun" come from the flow of commit 98144fc, rerun from the second routed
-repair in the same folder (runs/closure_signoff.rst); on the first finish, the flow's reading with the wires first
-agreed with sign-off to 0.3 ps. The flow of commit 502f0bf changes the first routed repair and has not run.
+repair in the same folder (runs/closure_signoff.rst), judged by part of `signoff run --only timing` (slack,
+electrical, parasitics and corners ended; clocks did not) or by the flow, as each entry says. The flow of commit 502f0bf changes the first routed repair and has not run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk | 800 MHz at SS, 0.63 V, 100 C, 5% OCV | met: setup +7.5 ps at SS, +91.1 ps at TT, +127.9 ps at FF (-95.9 ps at the sign-off of RTL 346c00a); rerun, the flow's reading with the wires first: +11.3 ps at SS | runs/closure_signoff.rst |
-| Hold | met at every corner | -1.2 ps at SS (1 endpoint), +2.2 ps at TT, -3.9 ps at FF (19 endpoints, input ports); rerun, the flow's reading: -5.6 ps at FF on scan hops (the input ports met) | runs/closure_signoff.rst |
+| clk | 800 MHz at SS, 0.63 V, 100 C, 5% OCV | met: setup +7.5 ps at SS, +91.1 ps at TT, +127.9 ps at FF (-95.9 ps at the sign-off of RTL 346c00a); rerun, `signoff run --only timing`: +11.3 ps at SS, +90.0 ps at TT, +127.0 ps at FF | runs/closure_signoff.rst |
+| Hold | met at every corner | -1.2 ps at SS (1 endpoint), +2.2 ps at TT, -3.9 ps at FF (19 endpoints, input ports); rerun, `signoff run --only timing`: +10.3 ps at SS, +2.6 ps at TT, -5.6 ps at FF on 6 scan hops (the input ports met) | runs/closure_signoff.rst |
 | Port-register window | within 62.5 ps of the mean arrival | met (clocks check), 40.9 ps | runs/closure_signoff.rst |
 | Clock slew | at most 60 ps at TT | 213.6 ps on 2 of 17,018 clock pins (registers on trunk nets); rerun, the flow's reading: the two registers moved to leaf nets, and no register clock pin is over 45 ps at TT | runs/closure_signoff.rst |
 | Signal slew | at most 0.32 ns | met (1,138 pins over at the sign-off of RTL 346c00a) | runs/closure_signoff.rst |
@@ -78,8 +78,9 @@ Open (each is in signoff/pending or runs/):
   wires, so the port budgets' reference register was chosen on unextracted wires and lay 13 ps off the mean clock
   arrival at FF; the flow read those paths at +9.4 ps. The routed stages now read the wires first, and the flow then
   reads what sign-off reads, to 0.3 ps. The second routed repair keeps 5 ps more hold margin on the inputs.
-  Rerun so (flow of commit 98144fc), the inputs meet hold in the flow's reading, but scan hops under a trunk net
-  that the clock change below lightened miss by 5.6 ps at FF; setup is +11.3 ps.
+  Rerun so (flow of commit 98144fc), the inputs meet hold at sign-off, but 6 scan hops under a trunk net that the
+  clock change below lightened miss by 5.6 ps at FF (`signoff run --only timing`, which reads the flow's figure to
+  0.01 ps); setup is +11.3 ps.
 - Clock slew: the tree stage left two registers on trunk nets (u_enqueue.packets_in_event 138 um from its driver,
   213.6 ps at TT; u_dequeue.remaining[9], 85.7 ps). The routed repair now moves register clock pins from trunk
   nets to the nearest leaf net of their tree: in the rerun its second pass did so, and that cost hold on scan hops

@@ -186,7 +186,7 @@ register clock pins, so that the second repairs on the changed clock nets' extra
    * - electrical, parasitics, corners
      - passed
    * - clocks, sdc, constrained, exceptions
-     - not ended when the session closed
+     - not ended when this record was written
 
 The input ports now meet hold at sign-off, and the flow's hold at FF equals sign-off's to 0.01 ps. In the flow's
 reading, no register clock pin is over 45 ps at TT; the clock report gives clk skew 249.2 ps and mean insertion

@@ -5,13 +5,18 @@ set kit $build/kit_update
 set eco $build/eco
 set reports $eco/reports
 file mkdir $reports
-read_db $eco/start.odb
+# Pass 1 replaces the banned cells of the frozen design, and pass 2 repairs the routed ECO on its extracted wires
+set pass [expr {[info exists ::env(KIT_ECO_PASS)] ? $::env(KIT_ECO_PASS) : 1}]
+set eco_in [dict get {1 start 2 kit_eco_route} $pass]
+set eco_out [dict get {1 kit_eco_repair 2 kit_eco_repair_2} $pass]
+read_db $eco/$eco_in.odb
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set db [ord::get_db]
 set stage_start [clock seconds]
 
-# Time the start at the new capacitance, on the wires that eco/kit_eco_start.tcl extracted with the changed rules
+# Time the start at the new capacitance, on the wires that eco/kit_eco_start.tcl or the first pass's route extracted
+# with the changed rules
 # They come before the constraints, so that the port budgets' reference register is chosen on them. A start without
 # detailed wires, such as a global-route database, is routed globally and timed on estimates instead.
 set routed 0
@@ -23,7 +28,7 @@ foreach net [$block getNets] {
 }
 if {$routed} {
   foreach corner $::loaded_corners {
-    read_spef -corner $corner $eco/start.spef
+    read_spef -corner $corner $eco/$eco_in.spef
   }
 }
 setup_timing
@@ -41,7 +46,7 @@ remove_fillers
 if {$routed} {
   # Load the start's guides into the global router, whose callbacks otherwise crash on the first resized cell
   if {![grt::have_routes]} {
-    error "kit_eco: $eco/start.odb has detailed wires but no guides"
+    error "kit_eco: $eco/$eco_in.odb has detailed wires but no guides"
   }
 } else {
   puts "kit_eco: the start has no detailed wires, so it is routed globally and timed on global-route estimates"
@@ -327,8 +332,9 @@ report_stage kit_eco_replaced [expr {[clock seconds] - $stage_start}]
 # Repair slew, capacitance, setup and hold at the new capacitance, with SS, TT and FF loaded
 # The 10 ps margins, as in the frozen flow's routed repair, cover the estimated nets. Each repair may add buffers for
 # half a percent of the cells, so that the three stay within the 3% of changes. Pin swaps are left out, because they
-# would rewire cells that stay.
-set eco_setup_margin 10
+# would rewire cells that stay. The second pass keeps 20 ps of setup margin, like the frozen flow's second routed
+# repair, whose first pass's new nets came out 15.8 ps slower than their estimate.
+set eco_setup_margin [dict get {1 10 2 20} $pass]
 set eco_hold_margin 10
 set eco_buffer_percent 0.5
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -409,20 +415,23 @@ report_stage kit_eco_clock_slew [expr {[clock seconds] - $stage_start}]
 
 # Resize first only the cells that the ECO put in, with every unchanged cell held, since those count against the 3%
 # Buffering is left out of this pass, because the resizer stops (RSZ-3006) where it would buffer ahead of a held load.
+# The second pass has no new cells of its own to start from, so it goes to the full repair.
 set held_cells {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setDoNotTouch 1
-    lappend held_cells $inst
+if {$pass == 1} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] && [lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setDoNotTouch 1
+      lappend held_cells $inst
+    }
   }
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization $max_utilization \
+    -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  foreach inst $held_cells {
+    $inst setDoNotTouch 0
+  }
+  report_stage kit_eco_setup_resize [expr {[clock seconds] - $stage_start}]
 }
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization $max_utilization \
-  -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
-foreach inst $held_cells {
-  $inst setDoNotTouch 0
-}
-report_stage kit_eco_setup_resize [expr {[clock seconds] - $stage_start}]
 
 # Repair what is left with every move but pin swaps, then hold
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent -max_buffer_percent $eco_buffer_percent -max_utilization $max_utilization -skip_pin_swap
@@ -464,13 +473,13 @@ foreach {name wire} $held {
   }
 }
 puts "kit_eco: [expr {[dict size $changed] - $scan_enable}] changed nets, $scan_enable more scan-enable nets, $kept nets keep their wires, $dropped wires taken off"
-global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $reports/kit_eco_repair_congestion.rpt
+global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $reports/${eco_out}_congestion.rpt
 check_placement -verbose
 global_connect
-write_db $eco/kit_eco_repair.odb
+write_db $eco/$eco_out.odb
 
 # Report the repaired design on the estimates
-report_checks -path_delay max -group_path_count 10 -scenes slow -format full_clock_expanded > $reports/kit_eco_repair_timing.rpt
-report_checks -path_delay min -group_path_count 10 -scenes fast -format full_clock_expanded >> $reports/kit_eco_repair_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/kit_eco_repair_timing.rpt
-report_stage kit_eco_repair [expr {[clock seconds] - $stage_start}]
+report_checks -path_delay max -group_path_count 10 -scenes slow -format full_clock_expanded > $reports/${eco_out}_timing.rpt
+report_checks -path_delay min -group_path_count 10 -scenes fast -format full_clock_expanded >> $reports/${eco_out}_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/${eco_out}_timing.rpt
+report_stage $eco_out [expr {[clock seconds] - $stage_start}]

@@ -6,9 +6,9 @@ KIT_ECO := $(QM_BUILD)/eco
 KIT_ECO_OPENROAD = QT_QPA_PLATFORM=offscreen FLOW_THREADS=$(KIT_ECO_THREADS) openroad -exit -no_init -no_splash -threads $(KIT_ECO_THREADS) -log $(KIT_ECO)/logs/$(basename $(@F)).log
 COUNT_BANNED = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash eco/count_banned.tcl
 
-# Six threads for the ECO stages and twelve for its detailed route, like the frozen flow
+# Six threads for the ECO stages and twelve for its detailed routes, like the frozen flow
 KIT_ECO_THREADS := 6
-$(KIT_ECO)/kit_eco_route.odb: private KIT_ECO_THREADS := 12
+$(KIT_ECO)/kit_eco_route.odb $(KIT_ECO)/kit_eco_route_2.odb: private KIT_ECO_THREADS := 12
 
 .PHONY: kit_update kit_replacement_case eco_kit signoff_eco count_banned_cases
 
@@ -41,7 +41,14 @@ $(KIT_ECO)/kit_eco_repair.odb: $(call qm_hash,$(KIT_ECO)/start.spef eco/kit_eco.
 $(KIT_ECO)/kit_eco_route.odb: $(call qm_hash,$(KIT_ECO)/kit_eco_repair.odb eco/kit_eco_route.tcl)
 	$(KIT_ECO_OPENROAD) eco/kit_eco_route.tcl
 
-$(KIT_ECO)/final.odb $(KIT_ECO)/final.gds &: $(call qm_hash,$(KIT_ECO)/kit_eco_route.odb eco/kit_eco_finish.tcl flow/stream.tcl)
+# Repair again on the routed ECO's extracted wires, and route the nets that this changes
+$(KIT_ECO)/kit_eco_repair_2.odb: $(call qm_hash,$(KIT_ECO)/kit_eco_route.odb eco/kit_eco.tcl)
+	KIT_ECO_PASS=2 $(KIT_ECO_OPENROAD) eco/kit_eco.tcl
+
+$(KIT_ECO)/kit_eco_route_2.odb: $(call qm_hash,$(KIT_ECO)/kit_eco_repair_2.odb eco/kit_eco_route.tcl)
+	KIT_ECO_PASS=2 $(KIT_ECO_OPENROAD) eco/kit_eco_route.tcl
+
+$(KIT_ECO)/final.odb $(KIT_ECO)/final.gds &: $(call qm_hash,$(KIT_ECO)/kit_eco_route_2.odb eco/kit_eco_finish.tcl flow/stream.tcl)
 	$(KIT_ECO_OPENROAD) eco/kit_eco_finish.tcl
 
 # Build the ECO and report its banned and changed instance counts against the frozen database

@@ -171,14 +171,14 @@ Protocol models
      - high
      - A bump re-arms the closing packet's descriptor write and class choice, so the descriptor is written again
        from the bumped entry.
-     - messages model, ``cases`` (case 4)
+     - messages model, ``cases`` (case 4, ``model_finding_a``, ``model_counterexample``)
    * - B. The dequeue frees the head cell of a packet that the walker took before the reclaim reads that head's link
        word. The cell is used again, and the reclaim follows the new owner's link word. Found by the messages model,
        and by the pipeline model without its fix.
      - high
      - The reclaim-pending flags of finding 3. The models pass with an earlier form of this fix, in which the reclaim
        frees the head, and do not model the flags.
-     - ``review_a`` (finding 3), ``cases`` (case 3)
+     - ``review_a`` (finding 3), ``cases`` (case 3, ``model_finding_b``)
 
 Timing changes at closure
 =========================

@@ -67,39 +67,54 @@ reason = "the state register only ever holds the five named codes, so the defaul
 # run catches them. None has a [[mutants.keep]] entry, because that key takes every mutant of its module out of the
 # draw, and each of these modules has mutants that the bench catches.
 #
-# Survivor 94, rtl/dequeue.sv, append_found with class 4 always available. The select then loads start_valid high in
-# a queuing cycle in which no class can be served. The appended class always counts unless it is ready, not pending,
-# and its head starts in that cycle, so the next cycle is that head's check cycle. No packet starts in a check
-# cycle, and the select loads again in it. start_cell and start_class keep their values, so every output is the same
-# in every cycle.
+# Survivor 94, rtl/dequeue.sv, available_append[4] stuck at 1 in the chain that sets append_found. append_select has
+# a chain of its own and is unchanged, so only append_found is forced to 1. The select then loads start_valid high in
+# a queuing cycle in which no class can be served. That happens only when the appended class is ready, not pending,
+# and its head starts in that cycle, because an appended class counts in every other case. The next cycle is then
+# that head's check cycle, in which no packet starts and the select loads again. start_cell and start_class take the
+# same values as without the mutant. This holds for any inputs, so the mutant is equivalent, but the prover does not
+# finish it within its time.
 #
-# Survivor 103, rtl/dequeue.sv, active_cover without the verdict registers. A verdict accepted in cycle h was
-# presented in cycle h, so the presented register holds its flow in cycle h+1 and compares by flow alone. The packet
-# being sent in h+1 is covered there and keeps the cover in active_covered. A packet whose head is checked in h+1 or
-# later meets the presented, intake and verdict registers in the head check, which keeps the full compare, and is
-# skipped, so it never becomes the packet being sent. The verdict registers therefore add nothing to active_cover.
+# Survivor 103, rtl/dequeue.sv, the term of one verdict register stuck at 0 in active_cover. vd_valid and vd_flow are
+# held from the presentation p to the handshake h, so the presented register holds F in every cycle from p+1 to h+1
+# and compares by flow alone. The packet being sent in p+1 is covered there and keeps the cover in active_covered. A
+# packet whose head is checked in p+1 or later meets the presented register, the intake registers (h+1 and h+2) and
+# the verdict register (h+3 to T+3) in the head check, which keeps the full compare, and is skipped, so no covered
+# packet becomes the packet being sent. After T+3 the walk has taken every queued packet of the old epoch. The
+# verdict registers therefore add nothing to active_cover.
 #
 # Survivor 12, rtl/synchronizer.sv, the first stage of the host half's acknowledge synchronizer without its reset.
-# That stage then samples the clk half all through the host half's reset. After either reset the clk half leaves
-# reset first, because its reset synchronizers run on the faster clock, so its ready level is high and its toggle 0
-# when the host half leaves reset. The link therefore comes up one hclk cycle sooner, with the clk half out of reset
-# and equal toggles. The specification lets the AHB side answer ERROR or OKAY in the first ten hclk cycles after a
-# reset.
+# That stage then samples the clk half all through the host half's reset, and the host half's first edge out of
+# reset takes the clk half's ready level and toggle from its last edge in reset instead of 0. Both resets clear both
+# halves, and the clk half leaves reset first (3.75 ns at most after the later pin rises, against 5 ns at least for
+# the host half), so that level is the clk half's own ready level after its reset, and its toggle is 0 because it
+# takes no request while the host half's ready level is low. The link therefore comes up one hclk cycle sooner or at
+# the same time, with the clk half out of reset and equal toggles. The specification lets the AHB side answer ERROR
+# or OKAY in the first ten hclk cycles after a reset. In test_mode the clk half is still in reset at the host half's
+# last edge in reset, so the stage samples 0, as with its reset.
 #
-# Survivor 17, rtl/register_bridge_device.sv, device_ready stuck at 1. Both resets clear both bridge halves. A fall of
-# device_ready reaches the host half's access_done before the host half's own reset only when the clk half's reset
-# acts before the first hclk edge after the pin falls. That leaves a window of one hclk period less two clk periods
-# (none at exactly 400 and 800 MHz, 2 ps in the bench). An access that the clk half has already performed is then
-# answered OKAY instead of ERROR. That answer is decided in the hclk edge in which the host half's reset acts, so
-# both answers meet the specification's rule for an access in flight. Reset pulses shorter than the specification's
-# 10 ns would show the change. In test_mode the resets act at the next edges after the pins fall, and it makes no
-# difference.
+# Survivor 17, rtl/register_bridge_device.sv, device_ready stuck at 1. Both resets clear both bridge halves, and the
+# host half takes the level only outside its own reset, when the clk half is already out of reset and the level is
+# 1 anyway. A fall of device_ready reaches the host half's access_done before the host half's own reset only when the
+# clk half's reset acts before the first hclk edge after the pin falls. That leaves a window of one hclk period less
+# two clk periods (none at exactly 400 and 800 MHz, 2 ps in the bench). An access that the clk half has already
+# performed is then answered OKAY instead of ERROR. That answer is decided in the hclk edge in which the host half's
+# reset acts, so both answers meet the specification's rule for an access in flight. Reset pulses shorter than the
+# specification's 10 ns would show the change. In test_mode the resets act at the next edges after the pins fall,
+# and it makes no difference.
 #
-# Survivor 26, rtl/enqueue.sv, no flow-table read with a first cell's write. The packet record then repeats the read
-# a cycle later, the fourth source of the specification's flow entry, and a packet whose entry is read can be queued
-# a cycle later (the buffer run's one-cell packet crosses the empty buffer in 10 cycles instead of 9). The read that it
-# adds for a discarded cell takes only an idle flow-table cycle and is not used. The specification bounds no such
-# latency, and every rate that the runs measure is still met with this mutant.
+# Survivor 26, rtl/enqueue.sv, !receiving inverted in first_read. A first cell then never asks for its flow entry with
+# its write, and the packet record repeats the read a cycle later, the fourth source of the specification's flow
+# entry. Instead a read is asked for each cell taken while a packet is received without a record, which happens only
+# for discarded cells, of a packet discarded whole or of one that closed early and has left the record. Such a read
+# has the lowest priority, takes only an idle flow-table cycle, and no stage uses its data. Only a one-cell packet
+# whose entry must be read is queued a cycle later (the buffer run's one-cell packet crosses the empty buffer in 10
+# cycles instead of 9), because a longer packet's descriptor stage takes the record's read in the cycle in which it
+# returns. The only bound on that latency is the priority rule of the Queue Manager Interface, section Ordering, which
+# allows 8 cycles to queue a packet after its last cell. Behind a backlog of class 0 two-cell packets, class 7 packets
+# of one to three cells have their first cell transferred 7 to 9 cycles after their last cell, with and without the
+# mutant. With a lower class starting a packet every second cycle, the rule is broken only when that figure exceeds
+# 12. Every rate that the runs measure is still met with this mutant.
 
 # Clock-domain crossings of the register bridge and the resets
 [[crossing]]

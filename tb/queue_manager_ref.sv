@@ -49,6 +49,10 @@ package queue_manager_ref_pkg;
     int bytes[$];
     longint first_cycle;
     longint last_cycle;
+    longint bad_cycle = -1;
+    bit bad_first;
+    longint bad_taken = -1;
+    int cells_after_bad;
     int flow_position = -1;
     packet previous;
     int class_mask;
@@ -79,6 +83,7 @@ package queue_manager_ref_pkg;
     int last_sent_position[int];
     packet open_packet;
     packet active;
+    packet bad_pending[$];
 
     // Verdicts since the last clk-domain reset
     verdict_t verdicts[$];
@@ -135,6 +140,7 @@ package queue_manager_ref_pkg;
       last_sent_position.delete();
       open_packet = null;
       active = null;
+      bad_pending.delete();
       verdicts.delete();
       flow_verdicts.delete();
       presenting = 0;
@@ -193,14 +199,27 @@ package queue_manager_ref_pkg;
       cells_in++;
       count = p.data.size();
 
+      // The ingress buffer holds three cells, so a bad cell has been taken when three more have been accepted
+      foreach (bad_pending[i]) begin
+        bad_pending[i].cells_after_bad++;
+        if (bad_pending[i].cells_after_bad == 3) bad_pending[i].bad_taken = cycle;
+      end
+      while (bad_pending.size() && bad_pending[0].cells_after_bad >= 3) void'(bad_pending.pop_front());
+
       // Classify by the malformed and overlong rules
       if (!p.closed) begin
         if (bytes == 0 || bytes > 32 || (!last && bytes != 32)) begin
           p.kind = MALFORMED;
           p.closed = 1;
+          p.bad_cycle = cycle;
         end else if (!last && count == max_cells) begin
           p.kind = OVERLONG;
           p.closed = 1;
+          p.bad_cycle = cycle;
+        end
+        if (p.closed) begin
+          p.bad_first = (count == 1);
+          bad_pending.push_back(p);
         end
       end
 
@@ -576,6 +595,32 @@ package queue_manager_ref_pkg;
       foreach (packets[i]) begin
         if (packets[i].kind == GOOD && packets[i].complete && covering(packets[i]) >= 0
             && (packets[i].sent == 0 || packets[i].aborted)) count++;
+        if (packets[i].kind != GOOD && error_doomed(packets[i]) == 1) count++;
+      end
+      return count;
+    endfunction
+
+    // A malformed or overlong packet that a verdict dooms before its bad cell is taken counts as purged, not as an
+    // error: 0 an error, 1 purged, 2 either. A verdict presented before a bad cell that is not the first cell dooms
+    // the packet in time. One presented later, but before the bad cell can be known to be taken, may or may not.
+    function int error_doomed(packet p);
+      longint earliest;
+      if (p.kind == GOOD || !flow_verdicts.exists(p.flow)) return 0;
+      earliest = -1;
+      foreach (flow_verdicts[p.flow][i]) begin
+        if (flow_verdicts[p.flow][i].accepted >= p.first_cycle && (earliest < 0 || flow_verdicts[p.flow][i].presented < earliest)) begin
+          earliest = flow_verdicts[p.flow][i].presented;
+        end
+      end
+      if (earliest < 0 || (p.bad_taken >= 0 && earliest > p.bad_taken)) return 0;
+      return (earliest < p.bad_cycle && !p.bad_first) ? 1 : 2;
+    endfunction
+
+    // Dropped packets of a kind that count as purged (sure) or may count either way (either)
+    function longint errors_doomed(packet_kind_e kind, int sure);
+      longint count = 0;
+      foreach (packets[i]) begin
+        if (packets[i].kind == kind && error_doomed(packets[i]) == (sure ? 1 : 2)) count++;
       end
       return count;
     endfunction

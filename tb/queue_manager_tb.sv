@@ -917,6 +917,7 @@ module queue_manager_tb;
   // Counters against the model
 
   longint counter_base[11];
+  longint slack_base[11];
   bit counters_known = 1;
 
   function automatic longint model_total(int index);
@@ -928,14 +929,25 @@ module queue_manager_tb;
       4: return model.verdict_count;
       5: return model.purged();
       6: return model.credits;
-      7: return model.overlong;
-      8: return model.malformed;
+      7: return model.overlong - model.errors_doomed(OVERLONG, 1);
+      8: return model.malformed - model.errors_doomed(MALFORMED, 1);
+      default: return 0;
+    endcase
+  endfunction
+
+  // Dropped packets that a verdict met at their bad cell count as purged or as errors
+  function automatic longint model_slack(int index);
+    case (index)
+      5: return model.errors_doomed(OVERLONG, 0) + model.errors_doomed(MALFORMED, 0);
+      7: return model.errors_doomed(OVERLONG, 0);
+      8: return model.errors_doomed(MALFORMED, 0);
       default: return 0;
     endcase
   endfunction
 
   function automatic void counters_restart();
     foreach (counter_base[i]) counter_base[i] = 0;
+    foreach (slack_base[i]) slack_base[i] = 0;
     counters_known = 1;
   endfunction
 
@@ -944,6 +956,7 @@ module queue_manager_tb;
     for (int i = 0; i < 11; i++) begin
       reg_write(CELLS_IN + 12'(4 * i), $urandom);
       counter_base[i] = model_total(i);
+      slack_base[i] = model_slack(i);
     end
     counters_known = 1;
   endtask
@@ -954,10 +967,16 @@ module queue_manager_tb;
     logic [31:0] cycles;
     string names[9] = '{"CELLS_IN", "CELLS_OUT", "PACKETS_IN", "PACKETS_OUT", "VERDICTS", "PACKETS_PURGED", "CREDITS",
                         "ERRORS_OVERLONG", "ERRORS_MALFORMED"};
+    longint expected;
+    longint slack;
     for (int i = 0; i < 9; i++) begin
       reg_read(CELLS_IN + 12'(4 * i), value);
-      if (counters_known && value != 32'(model_total(i) - counter_base[i])) begin
-        fail($sformatf("%s: %s reads %0d, expected %0d", what, names[i], value, model_total(i) - counter_base[i]));
+      expected = model_total(i) - counter_base[i];
+      slack = model_slack(i) - slack_base[i];
+      if (i == 7 || i == 8) expected -= slack;
+      if (counters_known && (value < 32'(expected) || value > 32'(expected + slack))) begin
+        if (slack == 0) fail($sformatf("%s: %s reads %0d, expected %0d", what, names[i], value, expected));
+        else fail($sformatf("%s: %s reads %0d, expected %0d to %0d", what, names[i], value, expected, expected + slack));
       end
     end
     reg_read(WALK_HOPS, hops);

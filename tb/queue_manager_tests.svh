@@ -337,6 +337,7 @@
       reg_write(CELLS_IN + 12'(4 * i), i == 0 ? 32'h0 : i == 1 ? 32'hFFFF_FFFF : 32'(i));
       previous[i] = 0;
       counter_base[i] = model_total(i);
+      slack_base[i] = model_slack(i);
       for (int k = 0; k < 11; k++) begin
         reg_read(CELLS_IN + 12'(4 * k), value);
         if (value != previous[k]) fail($sformatf("counter 0x%03h reads %0d after the clear of 0x%03h, expected %0d",
@@ -1194,6 +1195,9 @@
     case_11();
     case_12();
     append_pairs();
+    model_finding_a();
+    model_finding_b();
+    model_counterexample();
   endtask
 
   // Case 1: a verdict at each offset around the queuing of a packet, then a walk of the new chain
@@ -1576,4 +1580,193 @@
     wait_verdicts_idle();
     note($sformatf("appends behind verdict intakes: 3000 packets accepted in %0d cycles", cycle - start));
     check_at_rest("appends in back-to-back cycles");
+  endtask
+
+  // Protocol model finding A: the epoch bump meets a closing packet of its flow
+  // A verdict lands at each cycle around the first cells of a one-flow stream. A packet whose first cell came after
+  // the handshake must carry the bumped epoch. With the egress open it is sent whole, even while the verdict register
+  // of the old epoch is still valid. Behind a held egress a second verdict's walk must take it, so none of the
+  // flow's packets leaves. A packet of another in_class after the second walk then leaves in that class, which it
+  // does only if the last-flow register took the second bump.
+  task automatic model_finding_a();
+    int unsigned ids[$];
+    int unsigned blocker;
+    int unsigned late;
+    longint accepted;
+    int flow;
+    note("protocol model finding A: a verdict at each cycle of a one-flow stream, the egress open");
+    for (int offset = 0; offset < 8; offset++) begin
+      for (int cells = 1; cells <= 2; cells++) begin
+        flow = 12'h7E0 + 2 * offset + cells - 1;
+        set_eg_ready(100);
+        ids.delete();
+        for (int i = 0; i < 8; i++) ids.push_back(send(flow, 1, cells));
+        wait_first_cell(ids[3]);
+        verdict(flow, model.first_accepted(ids[3]) + 1 + offset);
+        wait_ingress_idle();
+        wait_verdicts_idle();
+        accepted = model.verdicts[model.verdicts.size() - 1].accepted;
+        foreach (ids[i]) begin
+          if (model.first_accepted(ids[i]) <= accepted) continue;
+          wait_finished(ids[i], 2000);
+          if (model.sent_cells(ids[i]) != cells || model.was_aborted(ids[i])) begin
+            fail($sformatf("protocol model finding A: packet %0d of flow 0x%03h, first cell %0d cycles after the handshake, sent %0d of %0d cells (eg_abort %b)",
+                           ids[i], flow, model.first_accepted(ids[i]) - accepted, model.sent_cells(ids[i]), cells,
+                           model.was_aborted(ids[i])));
+          end
+        end
+      end
+    end
+    check_at_rest("protocol model finding A, egress open");
+
+    note("protocol model finding A: the same behind a held egress, then a second verdict on the flow");
+    for (int offset = 0; offset < 8; offset++) begin
+      for (int cells = 1; cells <= 3; cells += 2) begin
+        flow = 12'h7F0 + 2 * offset + cells / 2;
+        set_eg_ready(0);
+        ids.delete();
+        blocker = send(12'h7D1, 1, 8);
+        for (int i = 0; i < 8; i++) ids.push_back(send(flow, 1, cells));
+        wait_first_cell(ids[3]);
+        verdict(flow, model.first_accepted(ids[3]) + 1 + offset);
+        wait_ingress_idle();
+        wait_verdicts_idle();
+        wait_cycles(20);
+        verdict(flow);
+        wait_verdicts_idle();
+        wait_cycles(60);
+        late = send(flow, 4, cells);
+        wait_ingress_idle();
+        wait_cycles(20);
+        set_eg_ready(100);
+        wait_finished(blocker, 2000);
+        wait_finished(late, 2000);
+        foreach (ids[i]) begin
+          if (model.sent_cells(ids[i]) != 0) begin
+            fail($sformatf("protocol model finding A: packet %0d of flow 0x%03h sent %0d cells after a second verdict",
+                           ids[i], flow, model.sent_cells(ids[i])));
+          end
+        end
+        if (model.sent_cells(late) != cells || model.egress_class_of(late) != 4) begin
+          fail($sformatf("protocol model finding A: packet %0d of flow 0x%03h after the second walk sent %0d of %0d cells in class %0d, expected class 4",
+                         late, flow, model.sent_cells(late), cells, model.egress_class_of(late)));
+        end
+      end
+    end
+    check_at_rest("protocol model finding A, second verdict");
+  endtask
+
+  // Protocol model finding B: the dequeue passes taken packets while the reclaim still follows their bodies
+  // A walk takes two to eight packets of three to six cells that wait at the head of their class behind a held egress.
+  // The egress opens as the walk ends, always or every other cycle, so the dequeue skips the taken packets while the
+  // reclaim is still at work, and the two meet on one head's reclaim-pending flag at some of these sizes. Ingress at
+  // full rate takes the freed head cells again at once, so a head freed before the reclaim read its link word would
+  // lead the reclaim into a new packet.
+  task automatic model_finding_b();
+    string patterns[2] = '{"1", "10"};
+    int counts[5] = '{2, 3, 4, 6, 8};
+    note("protocol model finding B: the dequeue skips taken packets while the reclaim frees their bodies");
+    traffic_pool(8, 12'h6F0, 1);
+    traffic_min_cells = 2;
+    traffic_max_cells = 3;
+    traffic_long_percent = 0;
+    traffic_class_change_percent = 0;
+    traffic_malformed_percent = 0;
+    traffic_verdict_per_mille = 0;
+    foreach (traffic_flows[i]) flow_class[traffic_flows[i]] = 0;
+    foreach (patterns[k]) begin
+      foreach (counts[n]) begin
+        for (int cells = 3; cells <= 6; cells++) begin
+          set_eg_ready(0);
+          void'(send(12'h6E0, 2, 3));
+          for (int i = 0; i < counts[n]; i++) void'(send(12'h6E1, 2, cells));
+          for (int i = 0; i < 4; i++) void'(send(12'h6E2, 2, 2));
+          wait_ingress_idle();
+          wait_cycles(10);
+          verdict(12'h6E1);
+          wait_verdicts_idle();
+          traffic_on = 1;
+          wait_cycles(2 * counts[n]);
+          eg_pattern.delete();
+          for (int i = 0; i < patterns[k].len(); i++) eg_pattern.push_back(patterns[k][i] == "1");
+          eg_pattern_index = 0;
+          wait_cycles(150);
+          traffic_on = 0;
+          set_eg_ready(100);
+          check_at_rest($sformatf("protocol model finding B, %0d packets of %0d cells, egress pattern %s", counts[n], cells,
+                                  patterns[k]), 0);
+        end
+      end
+    end
+  endtask
+
+  // Messages model counterexample that the RTL cannot reach
+  // A packet takes the entry of an older packet of its flow that was dropped before the bump. The older packet is
+  // malformed at its first or last cell, or doomed by the verdict. A long malformed packet of another flow ahead of
+  // it can keep the reclaim busy, so that it waits in the queue stage. The handshake comes one to seven cycles after
+  // its first cell, so the bump meets it in each stage of the enqueue. The next packet's first cell comes one or
+  // three cycles after the handshake, with another in_class, and takes its entry from the dropped packet, which by
+  // then holds the bumped epoch and an empty chain. With the egress open, or held and opened later, that packet is
+  // sent whole in its own in_class. Behind a held egress a second verdict's walk takes it instead.
+  task automatic model_counterexample();
+    int unsigned blocker;
+    int unsigned next;
+    longint start;
+    int flow;
+    int bad_cells[3] = '{0, 2, -1};
+    int gaps[2] = '{1, 3};
+    int handshakes[4] = '{1, 2, 4, 7};
+    string variants[3] = '{"egress open", "egress held", "egress held, second verdict"};
+    flow = 12'h900;
+    for (int variant = 0; variant < 3; variant++) begin
+      note($sformatf("messages model counterexample: the next packet takes the entry of an older packet dropped before the bump, %s",
+                     variants[variant]));
+      for (int busy = 0; busy < 2; busy++) begin
+        foreach (bad_cells[kind]) begin
+          foreach (gaps[g]) begin
+            foreach (handshakes[k]) begin
+              flow++;
+              wait_ingress_idle();
+              set_eg_ready(variant == 0 ? 100 : 0);
+              if (variant != 0) blocker = send(12'h7D0, 3, 8);
+              void'(send(flow, 3, 2));
+              start = cycle + (busy ? 130 : 20);
+              if (busy) begin
+                void'(send(12'h7D2, 3, 100, 0, 0, 0, 99, 0));
+                void'(send(12'h7D3, 3, 2, 0, 0, 0, 1, 0));
+                void'(send(12'h7D4, 3, 2, 0, 0, 0, 1, 0));
+              end
+              void'(send(flow, 3, 3, 0, 0, start, bad_cells[kind], 0));
+              next = send(flow, 6, 2, 0, 0, start + handshakes[k] + gaps[g]);
+              verdict(flow, start + handshakes[k]);
+              wait_ingress_idle();
+              wait_verdicts_idle();
+              if (variant == 2) begin
+                wait_cycles(20);
+                verdict(flow);
+                wait_verdicts_idle();
+              end
+              if (variant != 0) begin
+                wait_cycles(busy ? 160 : 60);
+                set_eg_ready(100);
+                wait_finished(blocker, 2000);
+                wait_cycles(40);
+              end
+              if (variant == 2 && model.sent_cells(next) != 0) begin
+                fail($sformatf("messages model counterexample: packet %0d of flow 0x%03h sent %0d cells after a second verdict",
+                               next, flow, model.sent_cells(next)));
+              end
+              if (variant != 2) begin
+                wait_finished(next, 2000);
+                if (model.sent_cells(next) != 2 || model.was_aborted(next) || model.egress_class_of(next) != 6) begin
+                  fail($sformatf("messages model counterexample: packet %0d of flow 0x%03h, first cell after the handshake, sent %0d of 2 cells in class %0d (eg_abort %b), expected class 6",
+                                 next, flow, model.sent_cells(next), model.egress_class_of(next), model.was_aborted(next)));
+                end
+              end
+            end
+          end
+        end
+      end
+    end
+    check_at_rest("messages model counterexample");
   endtask

@@ -6,10 +6,10 @@ KIT_ECO := $(QM_BUILD)/eco
 KIT_ECO_OPENROAD = QT_QPA_PLATFORM=offscreen FLOW_THREADS=$(KIT_ECO_THREADS) openroad -exit -no_init -no_splash -threads $(KIT_ECO_THREADS) -log $(KIT_ECO)/logs/$(basename $(@F)).log
 COUNT_BANNED = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash eco/count_banned.tcl
 
-# Six threads for the ECO stages and eight for its detailed routes, so that a route can run beside the frozen
-# design's sign-off run: the frozen flow's routes peak at 38.9 GB at twelve threads
+# Six threads for the ECO stages and twelve for its detailed routes, like the frozen flow
+# Run a route alone: beside the frozen design's sign-off run, an eight-thread route was killed for memory at 30.8 GB
 KIT_ECO_THREADS := 6
-$(KIT_ECO)/kit_eco_route.odb $(KIT_ECO)/kit_eco_route_2.odb: private KIT_ECO_THREADS := 8
+$(KIT_ECO)/kit_eco_route.odb $(KIT_ECO)/kit_eco_route_2.odb: private KIT_ECO_THREADS := 12
 
 .PHONY: kit_update kit_replacement_case eco_kit signoff_eco count_banned_cases
 

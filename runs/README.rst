@@ -381,3 +381,23 @@ Every figure rests on the SRAMs' typical-only views and is an estimate.
      - 0
      - 15,087 um2 of cells, 56.3%
      - closure_signoff.rst
+   * - Closure: clock pins moved in the first routed repair
+     - 666d6cf, flow of 502f0bf
+     - finish after both routed repairs and the Vt stage; sign-off run
+     - +11.2 at sign-off (+10.1 in the flow)
+     - 0
+     - +9.5 at sign-off (+10.1 at SS)
+     - none
+     - 0
+     - 15,090 um2 of cells, 56.3%
+     - closure_clock_pins.rst
+   * - Kit-update ECO, first repair pass
+     - 666d6cf, ECO scripts of aaf0a22
+     - start and repair on that finish at the new capacitance; its route was stopped for memory
+     - +10.2 on the estimate (-23.5 at the start, extracted)
+     - 0
+     - +10.0 on the estimate
+     - not read
+     - not routed
+     - 16,343 um2 of cells, 57.8%
+     - closure_clock_pins.rst

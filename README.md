@@ -6,31 +6,28 @@ block by strict class priority, one cell per cycle each way. A drop verdict from
 whatever of the named flow is still queued, and the freed cells return to the classifier as credits. The block is
 built in ASAP7 at 800 MHz, with an AHB-Lite port at 400 MHz for configuration and counters.
 
-<img src="runs/closure_signoff.png" width="240" alt="Routed queue manager">
+<img src="runs/closure_clock_pins.png" width="240" alt="Routed queue manager">
 
-The picture is the routed and filled layout of the last whole sign-off run (runs/closure_signoff.rst, RTL of commit
-666d6cf, flow of commit 72ec5f2): data macros in the four corners and beside the middle band, the flow-table and
-descriptor macros upright in the middle band, ingress on the west edge and egress on the east edge.
+The picture is the routed and filled layout of the last whole sign-off run (runs/closure_clock_pins.rst, RTL of
+commit 666d6cf, flow of commit 502f0bf): data macros in the four corners and beside the middle band, the flow-table
+and descriptor macros upright in the middle band, ingress on the west edge and egress on the east edge.
 
 ## Targets and results
 
 Each figure names its run. Unless the row says otherwise, the figures come from the last whole sign-off run,
-`make signoff SIGNOFF_FLAGS=--record` on the RTL of commit 666d6cf through the flow of commit 72ec5f2
-(runs/closure_signoff.rst, runs/signoff.csv). Its build folder started empty for the chain restart of
-runs/chain_restart.rst, and a second `make signoff` went on from the detailed route in the same folder. The design is
-not signed off: that run ends in SIGNOFF FAIL on hold (-1.2 ps at SS and -3.9 ps at FF, on input ports) with the
-clock slew row open. The entries marked "rerun" come from the flow of commit 98144fc, rerun from the second routed
-repair in the same folder (runs/closure_signoff.rst), judged by part of `signoff run --only timing` (slack,
-electrical, parasitics and corners ended; clocks did not) or by the flow, as each entry says. The flow of commit 502f0bf changes the first routed repair and has not run.
+`make signoff SIGNOFF_FLAGS=--record` on the RTL of commit 666d6cf through the flow of commit 502f0bf, whose sign-off
+ran from the checkout of commit 5b4c683 (runs/closure_clock_pins.rst, runs/signoff.csv). Its build folder started
+empty for the chain restart of runs/chain_restart.rst, and later `make signoff` runs went on in the same folder, each
+from the first stage whose inputs had changed; this one was stopped after the frozen design's checks. The design is not signed off: the sign-off command ends SIGNOFF FAIL in this run, with 27 checks passed and two M1 spacing markers at one place in the routing check (runs/closure_clock_pins.rst), the clock report misses its own skew and insertion targets (signoff/pending), and the kit-update ECO has not been routed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk | 800 MHz at SS, 0.63 V, 100 C, 5% OCV | met: setup +7.5 ps at SS, +91.1 ps at TT, +127.9 ps at FF (-95.9 ps at the sign-off of RTL 346c00a); rerun, `signoff run --only timing`: +11.3 ps at SS, +90.0 ps at TT, +127.0 ps at FF | runs/closure_signoff.rst |
-| Hold | met at every corner | -1.2 ps at SS (1 endpoint), +2.2 ps at TT, -3.9 ps at FF (19 endpoints, input ports); rerun, `signoff run --only timing`: +10.3 ps at SS, +2.6 ps at TT, -5.6 ps at FF on 6 scan hops (the input ports met) | runs/closure_signoff.rst |
-| Port-register window | within 62.5 ps of the mean arrival | met (clocks check), 40.9 ps | runs/closure_signoff.rst |
-| Clock slew | at most 60 ps at TT | 213.6 ps on 2 of 17,018 clock pins (registers on trunk nets); rerun, the flow's reading: the two registers moved to leaf nets, and no register clock pin is over 45 ps at TT | runs/closure_signoff.rst |
-| Signal slew | at most 0.32 ns | met (1,138 pins over at the sign-off of RTL 346c00a) | runs/closure_signoff.rst |
-| clk skew and insertion (clock report) | skew 62.5 ps, insertion 375 ps | skew 249.5 ps and mean insertion 441.0 ps at SS; 149.9 ps and 272.3 ps at FF | runs/closure_signoff.rst |
+| clk | 800 MHz at SS, 0.63 V, 100 C, 5% OCV | met: setup +11.2 ps at SS, +87.3 ps at TT, +124.2 ps at FF (-95.9 ps at the sign-off of RTL 346c00a) | runs/closure_clock_pins.rst |
+| Hold | met at every corner | met: +10.1 ps at SS, +10.4 ps at TT, +9.5 ps at FF (-18.6 ps at SS at the sign-off of RTL 346c00a) | runs/closure_clock_pins.rst |
+| Port-register window | within 62.5 ps of the mean arrival | met (clocks check) | runs/closure_clock_pins.rst |
+| Clock slew | at most 60 ps at TT | met (clocks check); 213.6 ps on 2 register clock pins in the previous closure run | runs/closure_clock_pins.rst |
+| Signal slew | at most 0.32 ns | met (1,138 pins over at the sign-off of RTL 346c00a) | runs/closure_clock_pins.rst |
+| clk skew and insertion (clock report) | skew 62.5 ps, insertion 375 ps | skew 249.2 ps and mean insertion 440.9 ps at SS; 149.4 ps and 272.2 ps at FF | runs/closure_clock_pins.rst |
 | Ingress rate | 1 cell per cycle, uncontended | 1.0000 | sign-off bench of this run |
 | Egress rate | 1 cell per cycle, uncontended | 1.0000 | sign-off bench of this run |
 | Walk | 1 hop every 2 cycles | 2.0 cycles per hop | sign-off bench of this run |
@@ -39,10 +36,10 @@ electrical, parasitics and corners ended; clocks did not) or by the flow, as eac
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%), and 18 of 20 in control logic (90%) | sign-off mutants check of this run |
 | Outline | 1.5 times as tall as wide, 52% | 247.914 x 371.520 um die, 56.3% | this run |
 | Instances | about 100,000 plus 19 macros (first estimate 50,000) | 99,918 cells after synthesis, 113,450 placed, with 19 macros | this run |
-| SLVT share | at most 25% | 4.4% of the routed cells (4,936 of 113,450) | clock report of this run |
+| SLVT share | at most 25% | 4.3% of the routed cells (4,850 of 113,556) | clock report of this run |
 | Signal layers | M1 to M7, grid on M8 and M9 | routed on M2 to M7 with no router violation; grid check passes | this run |
-| Power and static IR drop | within 3% per rail | 127.2 mW at TT on the workload run; static drop 1.93% on VDD and 2.39% on VSS (estimates) | sign-off power and ir checks of this run |
-| Scan | full scan, chains per clock | 8 chains flush on the routed netlist of RTL 346c00a; not run on this finish | runs/final_signoff.rst |
+| Power and static IR drop | within 3% per rail | 127.2 mW at TT on the workload run; static drop 1.93% on VDD and 2.38% on VSS (estimates) | sign-off power and ir checks of this run |
+| Scan | full scan, chains per clock | 8 chains flush on the final netlist of this run | `make scan_flush` on this run's finish |
 
 Timing figures rest on the SRAMs' typical-only views, derated by 10%, and are estimates.
 
@@ -50,14 +47,18 @@ Timing figures rest on the SRAMs' typical-only views, derated by 10%, and are es
 
 Closed:
 - The specification, the interface and the review table (doc/), in line with the RTL of commit 666d6cf.
-- Two Murphi models of the purge protocol pass (`make model`, model/README.rst).
+- Two Murphi models of the purge protocol pass (`make model`, model/README.rst), and each of their counterexamples
+  is a directed case of the testbench's cases run.
 - The whole RTL at full size with `BANKS` = 8 (8 data, 8 link and 3 table macros). All testbench runs pass,
   coverage reaches its bars, and coverage and mutants run in CI.
-- The four-state check after reset, the unit tests of the small units, and the scan flush with its broken-chain case.
-- The flow from synthesis to a routed, filled design and its GDS, in one `make signoff` from an empty build folder,
-  and a complete sign-off run of that design with every check's verdict (runs/final_signoff.rst).
-- Setup and signal slew at sign-off, in both modes at SS, TT and FF: +7.5 ps of setup at SS and no pin over the slew
-  limit, after two routed repairs on extracted wires and a Vt stage (runs/closure_signoff.rst).
+- The four-state check after reset, the unit tests of the small units, and the scan flush of the 8 chains on the
+  final netlist.
+- The flow from synthesis to a routed, filled design and its GDS, in `make signoff`.
+- Setup, hold, signal slew and clock slew at sign-off, in both modes at SS, TT and FF: +11.2 ps of setup and +9.5 ps
+  of hold at the worst corners, after two routed repairs on extracted wires and a Vt stage
+  (runs/closure_clock_pins.rst). Every check of the sign-off command but routing passes on the frozen design (runs/closure_clock_pins.rst).
+- The hand-off views written from a routed database and read back (`make handoff` on the frozen finish, not on the
+  ECO).
 
 ## RTL freeze
 
@@ -73,37 +74,32 @@ by a registered condition, and `eg_ready` steers only their hold multiplexers, b
 All testbench runs, coverage and mutants pass on it. With the append-pair and open-egress cases added to the cases and review runs, mutants reach 27 of 30 and 18 of 20 in control logic (`make bench`). The five survivors are explained in signoff/queue_manager.toml: two change nothing at the ports, and three change only what the specification leaves free (the AHB answer in the first ten hclk cycles after a reset, and one cycle of latency through an empty buffer).
 
 Open (each is in signoff/pending or runs/):
-- Hold at sign-off: -1.2 ps at SS and -3.9 ps at FF on input ports (in_data into the enqueue's held cells, vd_flow
-  into the purge walker), in the last whole sign-off run. The routed stages read the SDC before their extracted
-  wires, so the port budgets' reference register was chosen on unextracted wires and lay 13 ps off the mean clock
-  arrival at FF; the flow read those paths at +9.4 ps. The routed stages now read the wires first, and the flow then
-  reads what sign-off reads, to 0.3 ps. The second routed repair keeps 5 ps more hold margin on the inputs.
-  Rerun so (flow of commit 98144fc), the inputs meet hold at sign-off, but 6 scan hops under a trunk net that the
-  clock change below lightened miss by 5.6 ps at FF (`signoff run --only timing`, which reads the flow's figure to
-  0.01 ps); setup is +11.3 ps.
-- Clock slew: the tree stage left two registers on trunk nets (u_enqueue.packets_in_event 138 um from its driver,
-  213.6 ps at TT; u_dequeue.remaining[9], 85.7 ps). The routed repair now moves register clock pins from trunk
-  nets to the nearest leaf net of their tree: in the rerun its second pass did so, and that cost hold on scan hops
-  under the lightened trunk net, so commit 502f0bf moves them in the first pass (not yet run). Why the tree stage
-  left them there is not traced.
-- The clock report's own targets: clk skew 249.5 ps against 62.5 ps and mean insertion 441.0 ps against 375 ps at
-  SS, on the last whole sign-off run's finish. The tree stage builds the register trees with the clock gates and
-  SRAM clock pins off the net and taps them in through buffers of their own; SLVT clock buffers took 59 ps off the
-  mean arrival on the placement estimate (runs/closure_routed.rst), and the flow keeps LVT buffers.
+- Routing at sign-off: the routing check finds two M1 spacing markers at one place (211.07, 153.95 um, nets
+  _043766_ and net38767), which the router's last pass did not report. Their cause is not traced.
+- The clock report's own targets: clk skew 249.2 ps against 62.5 ps and mean insertion 440.9 ps against 375 ps at
+  SS, on the last sign-off run's finish. The tree stage builds the register trees with the clock gates and SRAM
+  clock pins off the net and taps them in through buffers of their own, and the gated branches arrive late. Three
+  ways of tapping them in were tried (runs/closure_clock_tree.rst), and SLVT clock buffers took 59 ps off the mean
+  arrival on the placement estimate (runs/closure_routed.rst); the flow keeps LVT buffers.
+- The kit-update ECO. Its start and repair stages ran from the last sign-off run's finish: the kit update costs
+  33.6 ps of setup and 2.4 ps of hold there, and the repair replaced all 25,411 banned instances and reached
+  +10.2 ps of setup and +10.0 ps of hold on the estimate. Its detailed route ran beside the sign-off run and was
+  stopped for memory (runs/closure_clock_pins.rst). The second repair and route pass on the routed ECO's extracted
+  wires (commit aaf0a22), the finish, the counts on the ECO database, its sign-off and its hand-off views have not
+  run, and release 1.0 is not marked.
+- Neither routed repair stops on a detailed route that ends with violations: the first pass's second route attempt
+  ended with 1,891, which the second pass's route cleared (runs/closure_clock_pins.rst).
 - The wire estimate reads 50 to 56 ps better than extraction at the worst endpoint (`make wire_correlation`,
   runs/closure_extracted.rst); the routed repairs and the Vt stage, on extracted wires, take that gap.
-- The kit update costs 38.0 ps of setup, 3.2 ps of hold and 77 more slew pins on a routed database before its repair
-  (runs/closure_extracted.rst). The ECO's start and repair stages have run on routed databases (a side run on the
-  detailed route, and the chain's own on the last sign-off run's finish): no banned instance left, 1.08% of the
-  other instances changed, setup +1.8 to +9.0 ps and hold +10.0 ps on the estimate (runs/closure_signoff.rst). Its
-  detailed route, finish, counts on the final ECO database and sign-off have not run.
-- `make handoff` writes and reads back every view, but it has run only on a global-route database with estimated
-  parasitics. The pins follow the committed pin order (flow/pin_order.txt), shown in doc/integration.rst.
 - The die is 247.914 um wide, one site less than the outline of the RTL freeze (247.968 um), because the floorplan
   still derives the width from the synthesized area, which grew with the RTL change. The area goal holds.
 - The stages before detailed routing still pick the port budgets' reference register before their wire estimate.
 - The class choice needs 4,096 per-flow and 2,048 per-cell flags, and the design is about 100,000 cells against
   the estimate of 50,000 (doc/specification.rst, runs/queued_flow_placements.rst).
+- Five mutants survive (12, 17 and 26 of the whole draw, 94 and 103 of the control draw). No check that the
+  specification supports catches them; signoff/queue_manager.toml gives the reason for each.
+- The resets runs fail on the RTL's assertion `head_pointers_agree` at 1 ns when they are run without the seed
+  argument that sign-off passes (random start state); they pass as sign-off and CI run them.
 - CI takes 29 to 38 minutes against an aim of 20 (below).
 
 ## Using the repository
@@ -117,7 +113,7 @@ Verilog, Rumur (for `make model`) and the ASAP7 kit under `$FLOW_HOME/platforms/
 | `make assert`, `make assert-case` | the random and cases runs in Verilator with the RTL's assertions, and the same runs failing on an RTL file with a broken assertion |
 | `make wire_correlation`, `make wire_fit_case` | times the routed design on the placement, global-route and extracted wires and fits the layer RC to the extraction, and shows the fit failing on a truncated file |
 | `make kit_update`, `make count_banned_cases` | writes the kit update (banned cells, extraction rules and layer RC with the new capacitance) under the build folder, and shows the banned-cell count failing on the frozen database |
-| `make eco_kit`, `make signoff_eco` | builds the kit-update ECO from a copy of the frozen final database and prints its banned and changed instance counts (eco/count_banned.tcl), and runs the ECO's sign-off |
+| `make eco_kit`, `make signoff_eco` | builds the kit-update ECO from a copy of the frozen final database, in a replacement and repair pass and a second repair pass on the routed ECO's extracted wires, each routing its changed nets, and prints its banned and changed instance counts (eco/count_banned.tcl); runs the ECO's sign-off |
 | `make model` | runs the Murphi models: messages, pipeline and pipeline with backpressure (about 21 minutes at two threads) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make global_route`, `make eco`, `make route`, `make eco_routed`, `make eco_routed_2`, `make eco_vt`, `make finish` | the flow stages, each restarting from the stage whose inputs changed; `eco` trims the gated clock branches and repairs on global-route wires before detailed routing, `route` routes globally and in detail, `eco_routed` and `eco_routed_2` each repair on the extracted wires and reroute the changed nets (flow/eco_routed.tcl, with the settings of flow/eco_routed_1.tcl and flow/eco_routed_2.tcl; the first pass also moves register clock pins off the tree's trunk nets, and the second keeps 5 ps more hold margin on the inputs), and `eco_vt` swaps Vts on the extracted wires with no route, in rounds that are each timed afresh |
 | `make signoff` | builds the frozen design to the GDS and runs every check of `signoff run signoff/queue_manager.toml`, the floorplan check, the clock report and the scan flush of the final netlist, then builds the kit-update ECO with its counts (`make eco_kit`), runs `signoff run signoff/queue_manager_eco.toml` on it and writes the hand-off views (`make handoff`); `SIGNOFF_FLAGS=--record` writes both levels' figures to runs/signoff.csv |
@@ -130,9 +126,10 @@ Verilog, Rumur (for `make model`) and the ASAP7 kit under `$FLOW_HOME/platforms/
 hours from an empty build folder on the RTL of commit 346c00a: 120 minutes of detailed routing at a 32 GB peak, and
 101 minutes of checks. On the RTL of commit 666d6cf the pre-route stage alone took 76 minutes and the detailed route
 2 h 52 min at 34.4 GB (runs/closure_extracted.rst), so the whole chain with the ECO runs over more than one session. On the
-later machine the stages after the detailed route took 58 min (first routed repair, 38.4 GB peak), 50 min (second),
-6 min (Vt stage) and 4 min (finish), and the sign-off run 94 min (runs/closure_signoff.rst). Each stage
+later machine the stages after the detailed route took 58 to 98 min (first routed repair, 38.9 GB peak; 98 min when its
+route stopped once on DRT-1231 and ran again), 50 to 59 min (second), 6 to 10 min (Vt stage) and 4 to 8 min (finish), and the
+sign-off run 94 to 115 min (runs/closure_signoff.rst, runs/closure_clock_pins.rst). Each stage
 runs at a fixed thread count (four through placement, twelve for detailed routing, six for the rest), because a stage
 repeats exactly only at a fixed count. Run no other detailed route or sign-off run beside a detailed route on a 48 GB
-machine.
+machine: an eight-thread ECO route beside a sign-off run was stopped for memory at 30.8 GB.
 Make `build/` a link to a folder outside the checkout if you want results kept between checkouts.

@@ -4,7 +4,7 @@ read_libraries {slow typical fast}
 set kit $build/kit_update
 set eco $build/eco
 set reports $eco/reports
-read_db $eco/kit_eco_route_2.odb
+read_db $eco/kit_eco_patch.odb
 set ::clock_tree_built 1
 set stage_start [clock seconds]
 

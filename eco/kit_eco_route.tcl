@@ -1,5 +1,6 @@
 # Kit update ECO routing
 source flow/setup.tcl
+source flow/route_detail.tcl
 read_libraries {slow typical fast}
 set kit $build/kit_update
 set eco $build/eco
@@ -15,7 +16,6 @@ set block [ord::get_db_block]
 set stage_start [clock seconds]
 
 # Route the nets without wires in detail; every other net keeps its wires
-# A repair that changed nothing leaves no net to route, and the route is then left out.
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -24,46 +24,32 @@ foreach net [$block getNets] {
 }
 puts "kit_eco_route: $unrouted nets to route"
 
-# The router can stop with DRT-1231 (a pin without access point) on a net that the ECO did not touch. The wires of
-# each net that it names are then taken off, and the route runs again. The error carries only its code, so the
-# router writes to a file of its own, which names the pins.
-set attempts 0
-set access_rounds 8
-while {$unrouted > 0} {
-  set route_log $eco/logs/${eco_out}_detailed_route_[expr {$attempts + 1}].log
-  file delete $route_log
-  utl::redirectFileAppendBegin $route_log
-  set failed [catch {
-    detailed_route -output_drc $reports/${eco_out}_drc.rpt -droute_end_iter $detailed_route_end_iteration -drc_report_iter_step 10 -verbose 1
-  } message]
-  utl::redirectFileEnd
-  set file [open $route_log]
-  set output [read $file]
+# A repair that changed nothing leaves no net to route, and the route is then left out.
+# The router's last count goes to a file; the second pass stops on one above zero, its own or, with no route, the
+# first pass's, since the first pass's violations are what the second pass's route can still clear.
+set count_file $reports/${eco_out}_violations.txt
+if {$unrouted > 0} {
+  set attempts [route_detail kit_eco_route $eco/logs/${eco_out}_detailed_route $reports/${eco_out}_drc.rpt]
+  set file [open $eco/logs/${eco_out}_detailed_route_[expr {$attempts + 1}].log]
+  set counts [regexp -all -inline {Number of violations = ([0-9]+)} [read $file]]
   close $file
-  puts -nonewline $output
-  if {!$failed} {
-    break
+  if {[llength $counts] == 0} {
+    error "kit_eco_route: no violation count in the route's log"
   }
-  incr attempts
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-  if {$attempts > $access_rounds || [llength $pins] == 0} {
-    error "kit_eco_route: detailed routing failed in attempt $attempts: $message"
-  }
-  foreach {match pin_name} $pins {
-    # The router prints the database's own name, escapes included
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "kit_eco_route: detailed routing failed on $pin_name, which has no net: $message"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "kit_eco_route: $pin_name had no access point, wires of [$net getName] taken off, attempt [expr {$attempts + 1}]"
-  }
+  set violations [lindex $counts end]
+  set file [open $count_file w]
+  puts $file $violations
+  close $file
+} elseif {$pass == 2} {
+  set file [open $reports/kit_eco_route_violations.txt]
+  set violations [string trim [read $file]]
+  close $file
+} else {
+  set violations 0
+}
+puts "kit_eco_route: $violations violations after the route"
+if {$pass == 2 && $violations > 0} {
+  error "kit_eco_route: the detailed route ended with $violations violations"
 }
 puts "kit_eco_route: detailed route at [expr {[clock seconds] - $stage_start}] s"
 check_antennas -report_file $reports/${eco_out}_antennas.rpt

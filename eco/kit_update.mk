@@ -49,7 +49,12 @@ $(KIT_ECO)/kit_eco_repair_2.odb: $(call qm_hash,$(KIT_ECO)/kit_eco_route.odb eco
 $(KIT_ECO)/kit_eco_route_2.odb: $(call qm_hash,$(KIT_ECO)/kit_eco_repair_2.odb eco/kit_eco_route.tcl)
 	KIT_ECO_PASS=2 $(KIT_ECO_OPENROAD) eco/kit_eco_route.tcl
 
-$(KIT_ECO)/final.odb $(KIT_ECO)/final.gds &: $(call qm_hash,$(KIT_ECO)/kit_eco_route_2.odb eco/kit_eco_finish.tcl flow/stream.tcl)
+# Hand edits of the routed ECO's wires at sign-off's routing markers, listed in eco/route_patch.txt
+$(KIT_ECO)/kit_eco_patch.odb: $(call qm_hash,$(KIT_ECO)/kit_eco_route_2.odb flow/route_patch.tcl flow/route_detail.tcl eco/route_patch.txt)
+	PATCH_IN=$(KIT_ECO)/kit_eco_route_2.odb PATCH_OUT=$@ PATCH_LIST=eco/route_patch.txt PATCH_STAGE=kit_eco_patch PATCH_REPORTS=$(KIT_ECO)/reports \
+	  $(KIT_ECO_OPENROAD) flow/route_patch.tcl
+
+$(KIT_ECO)/final.odb $(KIT_ECO)/final.gds &: $(call qm_hash,$(KIT_ECO)/kit_eco_patch.odb eco/kit_eco_finish.tcl flow/stream.tcl)
 	$(KIT_ECO_OPENROAD) eco/kit_eco_finish.tcl
 
 # Build the ECO and report its banned and changed instance counts against the frozen database

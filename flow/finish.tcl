@@ -1,7 +1,7 @@
 # Fill and layout stream
 source flow/setup.tcl
 read_libraries {slow typical fast}
-read_db $build/5_6_vt.odb
+read_db $build/5_7_patch.odb
 set ::clock_tree_built 1
 # The routed repair's wires, which fill leaves alone, so that the port budgets' reference register is chosen on them
 foreach corner $::loaded_corners {

@@ -34,7 +34,7 @@ $(QM_BUILD)/hash/%.sha256: % qm_force
 	@mkdir -p $(@D)
 	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
 
-.PHONY: qm_force synth floorplan place cts global_route route eco eco_routed eco_routed_2 eco_vt finish signoff clock_report clock_report_case qm_design check_floorplan check_floorplan_cases pin_order_case
+.PHONY: qm_force route_patch route_patch_case synth floorplan place cts global_route route eco eco_routed eco_routed_2 eco_vt finish signoff clock_report clock_report_case qm_design check_floorplan check_floorplan_cases pin_order_case
 qm_force:
 
 qm_design:
@@ -50,6 +50,7 @@ route: $(QM_BUILD)/5_3_eco.odb
 eco_routed: $(QM_BUILD)/5_4_eco_routed.odb
 eco_routed_2: $(QM_BUILD)/5_5_eco_routed.odb
 eco_vt: $(QM_BUILD)/5_6_vt.odb
+route_patch: $(QM_BUILD)/5_7_patch.odb
 finish: $(QM_BUILD)/final.gds
 
 # Run Yosys on one thread: its parallel passes once aborted a clean CI run with heap corruption
@@ -105,8 +106,23 @@ $(QM_BUILD)/5_6_vt.odb: $(call qm_hash,$(QM_BUILD)/5_5_eco_routed.odb $(QM_SETUP
 	VT_IN=5_6_vt_3 VT_ROUND=4 VT_REPORT=1 $(QM_OPENROAD_LOG) $(QM_BUILD)/logs/5_6_vt_report.log flow/eco_vt.tcl
 	cp $(QM_BUILD)/5_6_vt_3.odb $@
 
+# Hand edits of routed wires at sign-off's routing markers, listed in flow/route_patch.txt, checked around each
+$(QM_BUILD)/5_7_patch.odb: $(call qm_hash,$(QM_BUILD)/5_6_vt.odb $(QM_SETUP) flow/route_patch.tcl flow/route_detail.tcl flow/route_patch.txt)
+	PATCH_IN=$(QM_BUILD)/5_6_vt.odb PATCH_OUT=$@ PATCH_LIST=flow/route_patch.txt PATCH_STAGE=5_7_patch PATCH_REPORTS=$(QM_BUILD)/reports \
+	  $(QM_OPENROAD) flow/route_patch.tcl
+
+# Show the routing patch failing on a list with a line that it cannot read, and on the markers without their edits
+route_patch_case: $(QM_BUILD)/5_6_vt.odb
+	@mkdir -p $(QM_BUILD)/cases
+	@for case in route_patch_unparsed route_patch_markers_only; do \
+	  if PATCH_IN=$< PATCH_OUT=$(QM_BUILD)/cases/$$case.odb PATCH_LIST=tests/cases/$$case.txt PATCH_STAGE=$$case PATCH_REPORTS=$(QM_BUILD)/cases \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) flow/route_patch.tcl > $(QM_BUILD)/cases/$$case.log 2>&1; then \
+	    echo "route_patch_case: FAIL, the stage passed on tests/cases/$$case.txt"; exit 1; \
+	  else grep -E "unparsed line|markers on listed" $(QM_BUILD)/cases/$$case.log || exit 1; fi; \
+	done; echo "route_patch_case: the stage fails on both bad lists, as it should"
+
 # The final database, DEF, parasitics and GDS come from one stage
-$(QM_BUILD)/final.odb $(QM_BUILD)/final.gds &: $(call qm_hash,$(QM_BUILD)/5_6_vt.odb $(QM_SETUP) $(QM_SDC) flow/finish.tcl flow/stream.tcl)
+$(QM_BUILD)/final.odb $(QM_BUILD)/final.gds &: $(call qm_hash,$(QM_BUILD)/5_7_patch.odb $(QM_SETUP) $(QM_SDC) flow/finish.tcl flow/stream.tcl)
 	$(QM_OPENROAD) flow/finish.tcl
 
 # Skew and insertion delay of the register trees and the SLVT share, on the routed design

@@ -113,12 +113,13 @@ Verilog, Rumur (for `make model`) and the ASAP7 kit under `$FLOW_HOME/platforms/
 | `make assert`, `make assert-case` | the random and cases runs in Verilator with the RTL's assertions, and the same runs failing on an RTL file with a broken assertion |
 | `make wire_correlation`, `make wire_fit_case` | times the routed design on the placement, global-route and extracted wires and fits the layer RC to the extraction, and shows the fit failing on a truncated file |
 | `make kit_update`, `make count_banned_cases` | writes the kit update (banned cells, extraction rules and layer RC with the new capacitance) under the build folder, and shows the banned-cell count failing on the frozen database |
-| `make eco_kit`, `make signoff_eco` | builds the kit-update ECO from a copy of the frozen final database, in a replacement and repair pass and a second repair pass on the routed ECO's extracted wires, each routing its changed nets, and prints its banned and changed instance counts (eco/count_banned.tcl); runs the ECO's sign-off |
+| `make eco_kit`, `make signoff_eco` | builds the kit-update ECO from a copy of the frozen final database, in a replacement and repair pass and a second repair pass on the routed ECO's extracted wires, each routing its changed nets, then applies the routing patch of eco/route_patch.txt, and prints its banned and changed instance counts (eco/count_banned.tcl); runs the ECO's sign-off |
 | `make model` | runs the Murphi models: messages, pipeline and pipeline with backpressure (about 21 minutes at two threads) |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make global_route`, `make eco`, `make route`, `make eco_routed`, `make eco_routed_2`, `make eco_vt`, `make finish` | the flow stages, each restarting from the stage whose inputs changed; `eco` trims the gated clock branches and repairs on global-route wires before detailed routing, `route` routes globally and in detail, `eco_routed` and `eco_routed_2` each repair on the extracted wires and reroute the changed nets (flow/eco_routed.tcl, with the settings of flow/eco_routed_1.tcl and flow/eco_routed_2.tcl; the first pass also moves register clock pins off the tree's trunk nets, and the second keeps 5 ps more hold margin on the inputs), and `eco_vt` swaps Vts on the extracted wires with no route, in rounds that are each timed afresh |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make global_route`, `make eco`, `make route`, `make eco_routed`, `make eco_routed_2`, `make eco_vt`, `make route_patch`, `make finish` | the flow stages, each restarting from the stage whose inputs changed; `eco` trims the gated clock branches and repairs on global-route wires before detailed routing, `route` routes globally and in detail, `eco_routed` and `eco_routed_2` each repair on the extracted wires and reroute the changed nets (flow/eco_routed.tcl, with the settings of flow/eco_routed_1.tcl and flow/eco_routed_2.tcl; the first pass also moves register clock pins off the tree's trunk nets, and the second keeps 5 ps more hold margin on the inputs), `eco_vt` swaps Vts on the extracted wires with no route, in rounds that are each timed afresh, and `route_patch` applies the hand edits of routed wires listed in flow/route_patch.txt at sign-off's routing markers, and fails unless the router's rule check finds none left around each marker and edited net (flow/route_patch.tcl) |
 | `make signoff` | builds the frozen design to the GDS and runs every check of `signoff run signoff/queue_manager.toml`, the floorplan check, the clock report and the scan flush of the final netlist, then builds the kit-update ECO with its counts (`make eco_kit`), runs `signoff run signoff/queue_manager_eco.toml` on it and writes the hand-off views (`make handoff`); `SIGNOFF_FLAGS=--record` writes both levels' figures to runs/signoff.csv |
 | `make scan_flush`, `make scan_flush_case` | shifts a pattern through every scan chain of a database (`SCAN_DB`), and shows the flush failing on a broken chain |
 | `make handoff`, `make handoff_case` | writes the hand-off views (GDS, abstract LEF, netlist, SPEF at SS, TT and FF, the SDC of each mode, Liberty models at SS and FF) from `HANDOFF_DESIGN` and reads each back, and shows the read-back failing on a truncated model (doc/integration.rst) |
+| `make route_patch_case` | shows the routing patch failing on a list with a line that it cannot read, and on the frozen design's markers without their edits |
 | `make pin_order_case` | shows the floorplan failing on a pin order file that misses a port and puts one on the wrong side |
 | `make bench` | `signoff run signoff/queue_manager.toml --only lock,design,bench,coverage,mutants` |
 

@@ -391,6 +391,16 @@ Every figure rests on the SRAMs' typical-only views and is an estimate.
      - 0
      - 15,090 um2 of cells, 56.3%
      - closure_clock_pins.rst
+   * - Closure: routing patch at the last two markers
+     - 666d6cf, flow of 70322fc
+     - routing patch of one net after the Vt stage, finish; two sign-off runs
+     - +11.2 at sign-off (+10.1 in the flow)
+     - 0
+     - +9.5 at sign-off
+     - none
+     - 0
+     - 15,090 um2 of cells, 56.3%
+     - closure_route_patch.rst
    * - Kit-update ECO, first repair pass
      - 666d6cf, ECO scripts of aaf0a22
      - start and repair on that finish at the new capacitance; its route was stopped for memory

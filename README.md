@@ -6,28 +6,30 @@ block by strict class priority, one cell per cycle each way. A drop verdict from
 whatever of the named flow is still queued, and the freed cells return to the classifier as credits. The block is
 built in ASAP7 at 800 MHz, with an AHB-Lite port at 400 MHz for configuration and counters.
 
-<img src="runs/closure_clock_pins.png" width="240" alt="Routed queue manager">
+<img src="runs/closure_route_patch.png" width="240" alt="Routed queue manager">
 
-The picture is the routed and filled layout of the last whole sign-off run (runs/closure_clock_pins.rst, RTL of
-commit 666d6cf, flow of commit 502f0bf): data macros in the four corners and beside the middle band, the flow-table
+The picture is the routed and filled layout of the signed-off finish (runs/closure_route_patch.rst, RTL of commit
+666d6cf, flow of commit 70322fc): data macros in the four corners and beside the middle band, the flow-table
 and descriptor macros upright in the middle band, ingress on the west edge and egress on the east edge.
 
 ## Targets and results
 
-Each figure names its run. Unless the row says otherwise, the figures come from the last whole sign-off run,
-`make signoff SIGNOFF_FLAGS=--record` on the RTL of commit 666d6cf through the flow of commit 502f0bf, whose sign-off
-ran from the checkout of commit 5b4c683 (runs/closure_clock_pins.rst, runs/signoff.csv). Its build folder started
-empty for the chain restart of runs/chain_restart.rst, and later `make signoff` runs went on in the same folder, each
-from the first stage whose inputs had changed; this one was stopped after the frozen design's checks. The design is not signed off: the sign-off command ends SIGNOFF FAIL in this run, with 27 checks passed and two M1 spacing markers at one place in the routing check (runs/closure_clock_pins.rst), the clock report misses its own skew and insertion targets (signoff/pending), and the kit-update ECO has not been routed.
+Each figure names its run. Unless the row says otherwise, the figures come from the signed-off finish: the RTL of
+commit 666d6cf through the flow of commit 70322fc, and `signoff run signoff/queue_manager.toml --record` from the
+checkout of commit be758ba, which ended SIGNOFF PASS with 28 checks passed (runs/closure_route_patch.rst,
+runs/signoff.csv). The build folder started empty for the chain restart of runs/chain_restart.rst, and later
+`make` runs went on in the same folder, each from the first stage whose inputs had changed. The frozen design is
+signed off. The clock report still misses its own clk skew and insertion targets (signoff/pending), and the
+kit-update ECO has not been routed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk | 800 MHz at SS, 0.63 V, 100 C, 5% OCV | met: setup +11.2 ps at SS, +87.3 ps at TT, +124.2 ps at FF (-95.9 ps at the sign-off of RTL 346c00a) | runs/closure_clock_pins.rst |
-| Hold | met at every corner | met: +10.1 ps at SS, +10.4 ps at TT, +9.5 ps at FF (-18.6 ps at SS at the sign-off of RTL 346c00a) | runs/closure_clock_pins.rst |
-| Port-register window | within 62.5 ps of the mean arrival | met (clocks check) | runs/closure_clock_pins.rst |
-| Clock slew | at most 60 ps at TT | met (clocks check); 213.6 ps on 2 register clock pins in the previous closure run | runs/closure_clock_pins.rst |
-| Signal slew | at most 0.32 ns | met (1,138 pins over at the sign-off of RTL 346c00a) | runs/closure_clock_pins.rst |
-| clk skew and insertion (clock report) | skew 62.5 ps, insertion 375 ps | skew 249.2 ps and mean insertion 440.9 ps at SS; 149.4 ps and 272.2 ps at FF | runs/closure_clock_pins.rst |
+| clk | 800 MHz at SS, 0.63 V, 100 C, 5% OCV | met: setup +11.2 ps at SS, +87.3 ps at TT, +124.2 ps at FF (-95.9 ps at the sign-off of RTL 346c00a) | runs/closure_route_patch.rst |
+| Hold | met at every corner | met: +10.1 ps at SS, +10.4 ps at TT, +9.5 ps at FF (-18.6 ps at SS at the sign-off of RTL 346c00a) | runs/closure_route_patch.rst |
+| Port-register window | within 62.5 ps of the mean arrival | met (clocks check) | runs/closure_route_patch.rst |
+| Clock slew | at most 60 ps at TT | met (clocks check); 213.6 ps on 2 register clock pins in the previous closure run | runs/closure_route_patch.rst |
+| Signal slew | at most 0.32 ns | met (1,138 pins over at the sign-off of RTL 346c00a) | runs/closure_route_patch.rst |
+| clk skew and insertion (clock report) | skew 62.5 ps, insertion 375 ps | skew 249.2 ps and mean insertion 440.9 ps at SS; 149.4 ps and 272.2 ps at FF | runs/closure_route_patch.rst |
 | Ingress rate | 1 cell per cycle, uncontended | 1.0000 | sign-off bench of this run |
 | Egress rate | 1 cell per cycle, uncontended | 1.0000 | sign-off bench of this run |
 | Walk | 1 hop every 2 cycles | 2.0 cycles per hop | sign-off bench of this run |
@@ -37,7 +39,7 @@ from the first stage whose inputs had changed; this one was stopped after the fr
 | Outline | 1.5 times as tall as wide, 52% | 247.914 x 371.520 um die, 56.3% | this run |
 | Instances | about 100,000 plus 19 macros (first estimate 50,000) | 99,918 cells after synthesis, 113,450 placed, with 19 macros | this run |
 | SLVT share | at most 25% | 4.3% of the routed cells (4,850 of 113,556) | clock report of this run |
-| Signal layers | M1 to M7, grid on M8 and M9 | routed on M2 to M7 with no router violation; grid check passes | this run |
+| Signal layers | M1 to M7, grid on M8 and M9 | routed on M2 to M7; routing check 0 violations after the routing patch of one net; grid check passes | this run |
 | Power and static IR drop | within 3% per rail | 127.2 mW at TT on the workload run; static drop 1.93% on VDD and 2.38% on VSS (estimates) | sign-off power and ir checks of this run |
 | Scan | full scan, chains per clock | 8 chains flush on the final netlist of this run | `make scan_flush` on this run's finish |
 
@@ -56,9 +58,11 @@ Closed:
 - The flow from synthesis to a routed, filled design and its GDS, in `make signoff`.
 - Setup, hold, signal slew and clock slew at sign-off, in both modes at SS, TT and FF: +11.2 ps of setup and +9.5 ps
   of hold at the worst corners, after two routed repairs on extracted wires and a Vt stage
-  (runs/closure_clock_pins.rst). Every check of the sign-off command but routing passes on the frozen design (runs/closure_clock_pins.rst).
-- The hand-off views written from a routed database and read back (`make handoff` on the frozen finish, not on the
-  ECO).
+  (runs/closure_clock_pins.rst, runs/closure_route_patch.rst).
+- SIGNOFF PASS of the frozen design, 28 checks in both modes at SS, TT and FF, after a scripted routing patch
+  that moved one via at the last two M1 spacing markers (`make route_patch`, runs/closure_route_patch.rst).
+- The hand-off views written from a routed database and read back (`make handoff` on the frozen finish before the
+  routing patch, runs/closure_clock_pins.rst; not on the ECO).
 
 ## RTL freeze
 
@@ -74,21 +78,24 @@ by a registered condition, and `eg_ready` steers only their hold multiplexers, b
 All testbench runs, coverage and mutants pass on it. With the append-pair and open-egress cases added to the cases and review runs, mutants reach 27 of 30 and 18 of 20 in control logic (`make bench`). The five survivors are explained in signoff/queue_manager.toml: two change nothing at the ports, and three change only what the specification leaves free (the AHB answer in the first ten hclk cycles after a reset, and one cycle of latency through an empty buffer).
 
 Open (each is in signoff/pending or runs/):
-- Routing at sign-off: the routing check finds two M1 spacing markers at one place (211.07, 153.95 um, nets
-  _043766_ and net38767), which the router's last pass did not report. Their cause is not traced.
+- The router's last pass counts no marker where its own rule check finds the two M1 spacing markers that the
+  routing patch removes (runs/closure_route_patch.rst). The cause of that gap is not traced.
+- The sign-off record check has only written runs/signoff.csv so far. A sign-off run without `--record` compares it.
 - The clock report's own targets: clk skew 249.2 ps against 62.5 ps and mean insertion 440.9 ps against 375 ps at
   SS, on the last sign-off run's finish. The tree stage builds the register trees with the clock gates and SRAM
   clock pins off the net and taps them in through buffers of their own, and the gated branches arrive late. Three
   ways of tapping them in were tried (runs/closure_clock_tree.rst), and SLVT clock buffers took 59 ps off the mean
   arrival on the placement estimate (runs/closure_routed.rst); the flow keeps LVT buffers.
-- The kit-update ECO. Its start and repair stages ran from the last sign-off run's finish: the kit update costs
-  33.6 ps of setup and 2.4 ps of hold there, and the repair replaced all 25,411 banned instances and reached
-  +10.2 ps of setup and +10.0 ps of hold on the estimate. Its detailed route ran beside the sign-off run and was
-  stopped for memory (runs/closure_clock_pins.rst). The second repair and route pass on the routed ECO's extracted
-  wires (commit aaf0a22), the finish, the counts on the ECO database, its sign-off and its hand-off views have not
-  run, and release 1.0 is not marked.
-- Neither routed repair stops on a detailed route that ends with violations: the first pass's second route attempt
-  ended with 1,891, which the second pass's route cleared (runs/closure_clock_pins.rst).
+- The kit-update ECO. Its start and repair stages ran again from the signed-off finish, with the same figures as
+  from the previous one: the kit update costs 33.6 ps of setup and 2.4 ps of hold, and the repair replaced all
+  25,411 banned instances and reached +10.2 ps of setup and +10.0 ps of hold on the estimate
+  (runs/closure_route_patch.rst). Its detailed route, the second repair and route pass, the routing patch, the
+  finish, the counts on the ECO database, its sign-off and its hand-off views have not run, and release 1.0 is not
+  marked. The detailed route needs about 32 GB and 90 minutes, and cannot run beside a sign-off run.
+- The frozen flow's routed repairs do not stop on a detailed route that ends with violations: the first pass's
+  second route attempt ended with 1,891, which the second pass's route cleared (runs/closure_clock_pins.rst). The
+  ECO's second route pass now stops on any. flow/eco_routed.tcl also keeps its own copy of the access-point retry
+  that flow/route_detail.tcl holds for the ECO; changing it reruns both routed repairs.
 - The wire estimate reads 50 to 56 ps better than extraction at the worst endpoint (`make wire_correlation`,
   runs/closure_extracted.rst); the routed repairs and the Vt stage, on extracted wires, take that gap.
 - The die is 247.914 um wide, one site less than the outline of the RTL freeze (247.968 um), because the floorplan

@@ -127,6 +127,18 @@ run. The floorplan check passed, and the scan flush passed on all 8 chains. The 
 figures and fails on its own targets as before: clk skew 249.2 ps and mean insertion 440.9 ps at SS, clk skew
 149.4 ps at FF, SLVT share 4.3%. Both stay in signoff/pending.
 
+Hand-off views of the finish
+----------------------------
+
+``make handoff HANDOFF_DESIGN=build/qm/final.odb HANDOFF=build/qm/handoff_frozen`` with the kit's own extraction
+rules wrote the GDS, abstract LEF, netlist, SPEF at SS, TT and FF, the SDC of both modes and the Liberty models at
+SS and FF of this finish, and read each back in 18 minutes::
+
+    handoff: 10 views of build/qm/final.odb written and read back in build/qm/handoff_frozen
+
+232 drivers have no parasitics at each corner, as on the previous finish, where all of them were found to have no
+loads; that was not checked again here.
+
 Not checked
 -----------
 

@@ -61,8 +61,9 @@ Closed:
   (runs/closure_clock_pins.rst, runs/closure_route_patch.rst).
 - SIGNOFF PASS of the frozen design, 28 checks in both modes at SS, TT and FF, after a scripted routing patch
   that moved one via at the last two M1 spacing markers (`make route_patch`, runs/closure_route_patch.rst).
-- The hand-off views written from a routed database and read back (`make handoff` on the frozen finish before the
-  routing patch, runs/closure_clock_pins.rst; not on the ECO).
+- The hand-off views written from the signed-off frozen finish and read back, all 10 of them (`make handoff`
+  with `HANDOFF_DESIGN=build/qm/final.odb` and the kit's own extraction rules, runs/closure_route_patch.rst); not yet
+  from the ECO.
 
 ## RTL freeze
 

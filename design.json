@@ -67,13 +67,13 @@
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=buffer",
-      "+test=registers",
+      "+test=registers,crossing",
       "+test=resets +seed=9 +verilator+rand+reset+2",
       "+test=resets +seed=10 +verilator+rand+reset+2",
-      "+test=crossing",
-      "+test=review_a",
-      "+test=review_b",
-      "+test=cases"
+      "+test=review_a,review_b",
+      "+test=cases",
+      "+test=ingress_rate",
+      "+test=withdrawn_verdict"
     ]
   },
   "spec": "doc/specification.rst",

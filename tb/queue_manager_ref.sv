@@ -73,6 +73,13 @@ package queue_manager_ref_pkg;
     longint accepted;
   } verdict_t;
 
+  // A verdict lowered or changed before it was accepted
+  typedef struct {
+    int flow;
+    longint first;
+    longint last;
+  } withdrawn_t;
+
   class queue_manager_ref;
 
     // Packets since the last clk-domain reset
@@ -91,6 +98,11 @@ package queue_manager_ref_pkg;
     bit presenting;
     int presented_flow;
     longint presented_cycle;
+    withdrawn_t withdrawn[$];
+    withdrawn_t flow_withdrawn[int][$];
+
+    // Cycles at which the block was found at rest
+    longint rest_cycles[$];
 
     // Per-cycle egress history
     longint history_base;
@@ -98,6 +110,7 @@ package queue_manager_ref_pkg;
     bit valid_history[$];
     longint transfers_before[$];
     longint low_before[$];
+    longint held_history[$];
 
     // First-cell transfers in order, and cycles in which a packet changed its flow's class
     typedef struct {
@@ -119,6 +132,7 @@ package queue_manager_ref_pkg;
     longint overlong;
     longint malformed;
     int max_cells = 288;
+    int capacity = 2048;
 
     // Verdict latency figure
     longint worst_latency;
@@ -144,11 +158,15 @@ package queue_manager_ref_pkg;
       verdicts.delete();
       flow_verdicts.delete();
       presenting = 0;
+      withdrawn.delete();
+      flow_withdrawn.delete();
+      rest_cycles.delete();
       history_base = cycle;
       ready_history.delete();
       valid_history.delete();
       transfers_before.delete();
       low_before.delete();
+      held_history.delete();
       starts.delete();
       class_changes.delete();
       foreach (class_first[k]) class_first[k] = -1;
@@ -251,11 +269,9 @@ package queue_manager_ref_pkg;
     // Verdict port, sampled every cycle
     function void verdict_port(longint cycle, bit valid, int flow, bit ready);
       verdict_t v;
-      if (!valid) begin
-        presenting = 0;
-        return;
-      end
-      if (!presenting || presented_flow != flow) begin
+      if (presenting && (!valid || presented_flow != flow)) withdraw(cycle - 1);
+      if (!valid) return;
+      if (!presenting) begin
         presenting = 1;
         presented_flow = flow;
         presented_cycle = cycle;
@@ -270,6 +286,23 @@ package queue_manager_ref_pkg;
         verdict_count++;
         presenting = 0;
       end
+    endfunction
+
+    // The presentation in progress ended in cycle last without its acceptance
+    function void withdraw(longint last);
+      withdrawn_t w;
+      w.flow = presented_flow;
+      w.first = presented_cycle;
+      w.last = last;
+      withdrawn.push_back(w);
+      flow_withdrawn[w.flow].push_back(w);
+      presenting = 0;
+      if (trace) $display("TRACE %0d verdict flow 0x%03h withdrawn, presented from %0d", last, w.flow, w.first);
+    endfunction
+
+    // The block was found at rest after its last transfer at every port
+    function void rest(longint cycle);
+      rest_cycles.push_back(cycle);
     endfunction
 
     // Egress port, sampled every cycle
@@ -287,12 +320,14 @@ package queue_manager_ref_pkg;
         ready_history.push_back(0);
         transfers_before.push_back(earlier);
         low_before.push_back(low);
+        held_history.push_back(outstanding());
         low++;
       end
       valid_history.push_back(valid);
       ready_history.push_back(ready);
       transfers_before.push_back(earlier);
       low_before.push_back(low);
+      held_history.push_back(outstanding());
     endfunction
 
     // Egress transfer at cycle
@@ -436,6 +471,52 @@ package queue_manager_ref_pkg;
       return 0;
     endfunction
 
+    // A withdrawn verdict may have dropped or cut a packet of its flow whose first cell came no later than its last
+    // cycle of presentation
+    function bit exposed(packet p);
+      withdrawn_t list[$];
+      if (!flow_withdrawn.exists(p.flow)) return 0;
+      list = flow_withdrawn[p.flow];
+      foreach (list[i]) begin
+        if (list[i].last >= p.first_cycle) return 1;
+      end
+      return 0;
+    endfunction
+
+    // Whether a verdict, accepted or withdrawn, met packet q of its flow in [q's first cell, upto)
+    function bit dropped_before(packet q, longint upto);
+      withdrawn_t list[$];
+      if (verdict_between(q.flow, q.first_cycle, upto)) return 1;
+      if (!flow_withdrawn.exists(q.flow)) return 0;
+      list = flow_withdrawn[q.flow];
+      foreach (list[i]) begin
+        if (list[i].last >= q.first_cycle && list[i].last < upto) return 1;
+      end
+      return 0;
+    endfunction
+
+    function bit rest_between(longint from, longint upto);
+      foreach (rest_cycles[i]) begin
+        if (rest_cycles[i] > from && rest_cycles[i] < upto) return 1;
+      end
+      return 0;
+    endfunction
+
+    // Whether p's flow had nothing queued when p arrived, so that p must join its in_class. Each older packet of
+    // the flow has started to leave, or was dropped by a verdict at least 8 cycles earlier, or a rest lies between.
+    // Flow order lets the search stop at the first older packet that was sent.
+    function bit flow_empty_before(packet p);
+      packet q;
+      q = p.previous;
+      while (q != null) begin
+        if (rest_between(q.last_cycle, p.first_cycle)) return 1;
+        if (q.sent != 0) return q.egress_cycles[0] < p.first_cycle;
+        if (!dropped_before(q, p.first_cycle - 8)) return 0;
+        q = q.previous;
+      end
+      return 1;
+    endfunction
+
     // Cycles with eg_ready low in [from, upto)
     function longint low_between(longint from, longint upto);
       if (from < history_base) from = history_base;
@@ -447,6 +528,9 @@ package queue_manager_ref_pkg;
     function bit verdict_near(longint from, longint upto);
       foreach (verdicts[i]) begin
         if (verdicts[i].accepted >= from - 4200 && verdicts[i].presented <= upto) return 1;
+      end
+      foreach (withdrawn[i]) begin
+        if (withdrawn[i].last >= from - 4200 && withdrawn[i].first <= upto) return 1;
       end
       if (presenting && presented_cycle <= upto) return 1;
       return 0;
@@ -463,6 +547,7 @@ package queue_manager_ref_pkg;
       if (e <= a + 11) return;
       if (low_between(a, e) != 0) return;
       if (verdict_near(a, e)) return;
+      if (capacity - most_held(a, e) < 1025) return;
       low = 0;
       high = class_changes.size();
       while (low < high) begin
@@ -487,6 +572,16 @@ package queue_manager_ref_pkg;
           return;
         end
       end
+    endfunction
+
+    // Most cells accepted and neither sent nor credited in [from, upto], which bounds the cells in use
+    function longint most_held(longint from, longint upto);
+      longint most = 0;
+      if (from < history_base) from = history_base;
+      for (longint c = from; c <= upto && c - history_base < held_history.size(); c++) begin
+        if (held_history[c - history_base] > most) most = held_history[c - history_base];
+      end
+      return most;
     endfunction
 
     function bit ready_at(longint cycle);
@@ -521,6 +616,7 @@ package queue_manager_ref_pkg;
       longint presented;
       longint index;
       bit backpressure;
+      bit loose;
       packet q;
 
       if (p.judged || p.kind != GOOD || !p.complete) return;
@@ -528,11 +624,12 @@ package queue_manager_ref_pkg;
       p.judged = at_rest || p.ended;
       v = covering(p);
 
-      // Uncovered packets are sent whole
+      // Uncovered packets are sent whole, unless a withdrawn verdict met them, which may drop or cut them
       if (v < 0) begin
-        if (p.sent == 0 && at_rest) begin
+        loose = exposed(p);
+        if (p.sent == 0 && at_rest && !loose) begin
           fail($sformatf("uncovered %s was never sent", describe(p)));
-        end else if (p.aborted) begin
+        end else if (p.aborted && !loose) begin
           fail($sformatf("cycle %0d: eg_abort on uncovered %s", p.egress_cycles[$], describe(p)));
         end else if (p.sent != 0 && !p.ended && at_rest) begin
           fail($sformatf("uncovered %s stopped after %0d cells", describe(p), p.sent));
@@ -572,19 +669,18 @@ package queue_manager_ref_pkg;
       end
 
       // Strict priority: no lower class starts between P's queuing (a + 10) and P's start, with eg_ready high,
-      // no verdict active and no class change
+      // no verdict active, no class change and 1,025 cells free
       if (p.sent != 0 && p.egress_class > 0) check_priority(p);
 
-      // Class choice against the previous packet of the flow
+      // Class choice against the older packets of the flow
       q = p.previous;
-      if (q != null && p.sent != 0) begin
-        if (q.sent != 0 && q.egress_cycles[0] < p.first_cycle && p.egress_class != p.in_class) begin
+      if (q != null && p.sent != 0 && p.egress_class != p.in_class && flow_empty_before(p)) begin
+        if (q.sent != 0) begin
           fail($sformatf("%s joined class %0d after the tail of its chain, packet %0d, had left; in_class was %0d",
                          describe(p), p.egress_class, q.id, p.in_class));
-        end
-        if (q.sent == 0 && verdict_between(p.flow, q.first_cycle, p.first_cycle - 8) && p.egress_class != p.in_class) begin
-          fail($sformatf("%s joined class %0d after a verdict emptied its chain; in_class was %0d",
-                         describe(p), p.egress_class, p.in_class));
+        end else begin
+          fail($sformatf("%s joined class %0d after its flow's last packet %0d was dropped; in_class was %0d",
+                         describe(p), p.egress_class, q.id, p.in_class));
         end
       end
     endfunction
@@ -593,7 +689,7 @@ package queue_manager_ref_pkg;
     function longint purged();
       longint count = 0;
       foreach (packets[i]) begin
-        if (packets[i].kind == GOOD && packets[i].complete && covering(packets[i]) >= 0
+        if (packets[i].kind == GOOD && packets[i].complete && (covering(packets[i]) >= 0 || exposed(packets[i]))
             && (packets[i].sent == 0 || packets[i].aborted)) count++;
         if (packets[i].kind != GOOD && error_doomed(packets[i]) == 1) count++;
       end
@@ -640,6 +736,10 @@ package queue_manager_ref_pkg;
 
     function bit finished(int unsigned id);
       return by_id.exists(id) && by_id[id].ended;
+    endfunction
+
+    function longint first_transfer_cycle(int unsigned id);
+      return (by_id.exists(id) && by_id[id].sent != 0) ? by_id[id].egress_cycles[0] : -1;
     endfunction
 
     function int egress_class_of(int unsigned id);

@@ -4,6 +4,15 @@ module queue_manager_tb;
 
   import queue_manager_ref_pkg::*;
 
+  // Bank count of the design
+  // Sign-off's build keeps the design's default of 8 banks and must not override its parameters, so the count is
+  // passed to the design only when QM_BANKS is defined, as the assertion runs do for 6 and 7 banks.
+`ifdef QM_BANKS
+  localparam int BANKS = `QM_BANKS;
+`else
+  localparam int BANKS = 8;
+`endif
+
   // Register offsets
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] STATUS = 12'h004;
@@ -76,7 +85,13 @@ module queue_manager_tb;
   logic other_ready = 1;
   assign ahb_hready = other_active ? other_ready : ahb_hreadyout;
 
+`ifdef QM_BANKS
+  queue_manager #(
+    .BANKS (BANKS)
+  ) dut (
+`else
   queue_manager dut (
+`endif
     .clk           (clk),
     .hclk          (hclk),
     .rst_n         (rst_n),
@@ -401,21 +416,28 @@ module queue_manager_tb;
 
   // Verdict source
 
+  // A verdict with a hold of n cycles is withdrawn when n cycles pass without its acceptance. A hold of 0 keeps it
+  // presented until it is accepted.
   typedef struct {
     int     flow;
     longint not_before;
+    int     hold;
   } verdict_spec_t;
 
   verdict_spec_t verdict_queue[$];
   bit verdict_busy = 0;
+  int verdict_hold_left = 0;
+  int unsigned verdicts_withdrawn = 0;
 
-  function automatic void verdict(int flow, longint not_before = 0);
+  function automatic void verdict(int flow, longint not_before = 0, int hold = 0);
     verdict_spec_t spec;
     spec.flow = flow;
     spec.not_before = not_before;
+    spec.hold = hold;
     verdict_queue.push_back(spec);
   endfunction
 
+  // A verdict queued behind a withdrawn one is presented in the next cycle, which changes vd_flow
   initial begin : verdict_source
     forever begin
       @(posedge clk);
@@ -425,7 +447,12 @@ module queue_manager_tb;
         verdict_busy = verdict_queue.size() != 0;
         continue;
       end
-      if (vd_valid && !vd_fire) continue;
+      if (vd_valid && !vd_fire) begin
+        if (verdict_hold_left == 0) continue;
+        verdict_hold_left--;
+        if (verdict_hold_left != 0) continue;
+        verdicts_withdrawn++;
+      end
       vd_valid = 0;
       vd_flow = $urandom;
       verdict_busy = verdict_queue.size() != 0;
@@ -434,6 +461,7 @@ module queue_manager_tb;
         spec = verdict_queue.pop_front();
         vd_valid = 1;
         vd_flow = spec.flow[11:0];
+        verdict_hold_left = spec.hold;
         verdict_busy = 1;
       end
     end
@@ -1010,6 +1038,7 @@ module queue_manager_tb;
     int saved_percent;
     int quiet;
     int waited;
+    longint settled;
     logic [31:0] status;
 
     wait_ingress_idle(200000, what);
@@ -1028,6 +1057,7 @@ module queue_manager_tb;
         finish_run();
       end
     end while (quiet < 200);
+    settled = cycle;
 
     // Wait for the walks and the reclaim
     waited = 0;
@@ -1047,6 +1077,11 @@ module queue_manager_tb;
     if (model.outstanding() != 0) begin
       fail($sformatf("%s: %0d cells accepted, %0d sent and %0d credited; %0d unaccounted", what, model.cells_in,
                      model.cells_out, model.credits, model.outstanding()));
+    end
+
+    // Nothing is queued at rest, so every flow's next packet joins its in_class
+    if (model.outstanding() == 0 && status[27:16] == capacity[11:0] && !status[1] && last_activity < settled) begin
+      model.rest(settled);
     end
     if (counters) check_counters(what);
     note($sformatf("%s at rest: %0d cells in, %0d out, %0d credited, %0d verdicts, %0d purged", what, model.cells_in,
@@ -1133,6 +1168,8 @@ module queue_manager_tb;
   initial begin : main
     logic [31:0] status;
     real watchdog_us;
+    string run_tests;
+    int comma;
 
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -1164,25 +1201,38 @@ module queue_manager_tb;
     wait_init();
     reg_read_retry(STATUS, status, "after power-on reset");
     capacity = status[27:16];
-    if (capacity != 1536 && capacity != 1792 && capacity != 2048) begin
-      fail($sformatf("STATUS shows %0d free cells after reset, not 256 per bank for 6 to 8 banks", capacity));
-      capacity = 2048;
+    if (capacity != 256 * BANKS) begin
+      fail($sformatf("STATUS shows %0d free cells after reset, not 256 for each of %0d banks", capacity, BANKS));
+      capacity = 256 * BANKS;
     end
-    note($sformatf("table initialized at cycle %0d, %0d cells free", cycle, capacity));
+    model.capacity = capacity;
+    note($sformatf("table initialized at cycle %0d, %0d cells free in %0d banks", cycle, capacity, BANKS));
     check_clocks();
 
-    case (test)
-      "workload": test_workload();
-      "random": test_random();
-      "buffer": test_buffer();
-      "registers": test_registers();
-      "resets": test_resets();
-      "crossing": test_crossing();
-      "review_a": test_review_a();
-      "review_b": test_review_b();
-      "cases": test_cases();
-      default: fail($sformatf("no test named %s", test));
-    endcase
+    // A run names one test, or several separated by commas
+    run_tests = test;
+    if (run_tests.len() == 0) fail("no test named in +test");
+    while (run_tests.len() != 0) begin
+      comma = 0;
+      while (comma < run_tests.len() && run_tests[comma] != ",") comma++;
+      test = run_tests.substr(0, comma - 1);
+      run_tests = (comma < run_tests.len()) ? run_tests.substr(comma + 1, run_tests.len() - 1) : "";
+      test_name = test;
+      case (test)
+        "workload": test_workload();
+        "random": test_random();
+        "buffer": test_buffer();
+        "registers": test_registers();
+        "resets": test_resets();
+        "crossing": test_crossing();
+        "review_a": test_review_a();
+        "review_b": test_review_b();
+        "cases": test_cases();
+        "ingress_rate": test_ingress_rate();
+        "withdrawn_verdict": test_withdrawn_verdict();
+        default: fail($sformatf("no test named %s", test));
+      endcase
+    end
     finish_run();
   end
 

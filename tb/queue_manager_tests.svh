@@ -1770,3 +1770,232 @@
     end
     check_at_rest("messages model counterexample");
   endtask
+
+  // Ingress rate under uncontended traffic
+  // A backlog built behind a randomly held egress keeps the egress sending while both ports run, and the buffer never
+  // fills. Packets of two cells or more must then find in_ready high in every cycle, and one-cell packets must be
+  // taken at one every two cycles. The random hold leaves the enqueue's banks in a random phase against the dequeue's
+  // reads, and packets of two or three cells keep moving that phase during the window.
+  task automatic test_ingress_rate();
+    ingress_window(0, 2, 2, 20000);
+    ingress_window(1, 2, 2, 20000);
+    ingress_window(1, 2, 3, 20000);
+    ingress_window(2, 2, 3, 20000);
+    ingress_window(3, 1, 1, 12000);
+  endtask
+
+  // Mix 0 takes three flows of one parity and a random class for each packet. Mix 1 sends half its packets on one
+  // flow in class 0, which holds the backlog, and half on two flows in class 7, whose queue keeps running dry. Mix 2
+  // takes four flows of one parity in classes 0, 3, 5 and 7. Mix 3 spreads its packets over sixteen flows, each in a
+  // class of its own. The flows of mixes 1 to 3 keep their classes, so the priority bound applies.
+  function automatic void rate_packet(int mix, int shortest, int longest);
+    int pick;
+    int cells;
+    cells = $urandom_range(longest, shortest);
+    case (mix)
+      0: begin
+        pick = $urandom_range(2);
+        void'(send(pick == 0 ? 12'h1C4 : pick == 1 ? 12'h1C6 : 12'h1CA, $urandom_range(7), cells, 32));
+      end
+      1: begin
+        if ($urandom_range(1)) void'(send(12'h1D0, 0, cells, 32));
+        else void'(send($urandom_range(1) ? 12'h1D2 : 12'h1D6, 7, cells, 32));
+      end
+      2: begin
+        pick = $urandom_range(3);
+        void'(send(12'h1D8 + 2 * pick, pick == 0 ? 0 : pick == 1 ? 3 : pick == 2 ? 5 : 7, cells, 32));
+      end
+      default: begin
+        pick = $urandom_range(15);
+        void'(send(12'h1E0 + pick, pick % 8, cells, 32));
+      end
+    endcase
+  endfunction
+
+  // Keep the ingress offering a cell in every cycle
+  task automatic rate_cycles(int mix, int shortest, int longest, int count);
+    for (int i = 0; i < count; i++) begin
+      while (ingress_queue.size() < 4) rate_packet(mix, shortest, longest);
+      tick();
+    end
+  endtask
+
+  task automatic ingress_window(int mix, int shortest, int longest, int window);
+    string names[4] = '{"three flows of one parity in random classes", "one flow in class 0 and two flows in class 7",
+                        "four flows in classes 0, 3, 5 and 7", "sixteen flows in fixed classes"};
+    string what;
+    int in_low;
+    int eg_idle;
+    longint in_low_cycles[$];
+    longint eg_idle_cycles[$];
+    longint in_start;
+    longint eg_start;
+    longint eg_last;
+    longint held;
+    longint fewest;
+    longint most;
+    longint taken;
+    longint sent;
+    longint deficit;
+    longint worst_deficit;
+    longint deficit_cycles[$];
+    string listed;
+    if (shortest == longest) what = $sformatf("ingress rate, %s, %0d-cell packets, %0d banks", names[mix], shortest, BANKS);
+    else what = $sformatf("ingress rate, %s, packets of %0d to %0d cells, %0d banks", names[mix], shortest, longest, BANKS);
+
+    // Build the backlog, then open the egress
+    note(what);
+    set_eg_ready(50);
+    rate_cycles(mix, shortest, longest, 600);
+    set_eg_ready(100);
+    rate_cycles(mix, shortest, longest, 1);
+
+    // Count the lost cycles
+    in_low = 0;
+    eg_idle = 0;
+    in_start = in_count;
+    eg_start = eg_count;
+    eg_last = eg_count;
+    fewest = model.outstanding();
+    most = fewest;
+    worst_deficit = 0;
+    for (int i = 0; i < window; i++) begin
+      rate_cycles(mix, shortest, longest, 1);
+      if (!in_ready_sample) begin
+        in_low++;
+        if (in_low_cycles.size() < 6) in_low_cycles.push_back(cycle);
+      end
+      if (eg_count == eg_last) begin
+        eg_idle++;
+        if (eg_idle_cycles.size() < 6) eg_idle_cycles.push_back(cycle);
+      end
+      eg_last = eg_count;
+      held = model.outstanding();
+      if (held < fewest) fewest = held;
+      if (held > most) most = held;
+      deficit = (i + 1) / 2 - (in_count - in_start);
+      if (deficit > worst_deficit) begin
+        worst_deficit = deficit;
+        if (deficit_cycles.size() < 6) deficit_cycles.push_back(cycle);
+      end
+    end
+    taken = in_count - in_start;
+    sent = eg_count - eg_start;
+    note($sformatf("%0d cells in and %0d out in %0d cycles (%0.4f and %0.4f per cycle), in_ready low in %0d, %0d to %0d cells held",
+                   taken, sent, window, real'(taken) / window, real'(sent) / window, in_low, fewest, most));
+
+    // Check that the window was uncontended
+    if (fewest < 16 || most > capacity - 64) begin
+      fail($sformatf("%s: %0d to %0d cells held, so the window was not uncontended", what, fewest, most));
+    end
+
+    // Two cells or more, one cell per cycle each way
+    if (shortest >= 2 && in_low != 0) begin
+      listed = "";
+      foreach (in_low_cycles[k]) listed = {listed, $sformatf(" %0d", in_low_cycles[k])};
+      fail($sformatf("%s: in_ready low in %0d of %0d cycles, first at cycles%s", what, in_low, window, listed));
+    end
+    if (shortest >= 2 && eg_idle != 0) begin
+      listed = "";
+      foreach (eg_idle_cycles[k]) listed = {listed, $sformatf(" %0d", eg_idle_cycles[k])};
+      fail($sformatf("%s: no cell sent in %0d of %0d cycles, first at cycles%s", what, eg_idle, window, listed));
+    end
+
+    // One-cell packets, one every two cycles
+    // One cell of slack covers the phase at which the window starts.
+    if (longest == 1 && taken < window / 2 - 1) begin
+      listed = "";
+      foreach (deficit_cycles[k]) listed = {listed, $sformatf(" %0d", deficit_cycles[k])};
+      fail($sformatf("%s: %0d cells taken in %0d cycles, below one every two cycles; the shortfall grew at cycles%s",
+                     what, taken, window, listed));
+    end
+    if (longest == 1 && sent < window / 2 - 1) begin
+      fail($sformatf("%s: %0d cells sent in %0d cycles, below one every two cycles", what, sent, window));
+    end
+    wait_ingress_idle();
+    check_at_rest(what);
+  endtask
+
+  // Withdrawn verdicts
+  // A verdict presented in the cycle after an acceptance, while vd_ready is low, is withdrawn in the next cycle,
+  // either lowered or changed to an idle flow. It may drop the packet of its flow that the dequeue checks then. The
+  // presentation lands at each cycle around the end of a long packet ahead of that packet, so some rounds drop it.
+  // The flow has nothing queued afterwards, so its next packet joins its own in_class, and the later packets of
+  // other flows whose chains have left join theirs.
+  int unsigned withdrawn_target;
+
+  task automatic test_withdrawn_verdict();
+    int dropped;
+    int rounds;
+    dropped = 0;
+    rounds = 0;
+    for (int style = 0; style < 2; style++) begin
+      for (int spread = 0; spread < 2; spread++) begin
+        for (int offset = 12; offset <= 22; offset++) begin
+          withdrawn_round(style, spread, offset, 12'h436 + 2 * rounds);
+          if (model.sent_cells(withdrawn_target) == 0 || model.was_aborted(withdrawn_target)) dropped++;
+          rounds++;
+        end
+      end
+    end
+    note($sformatf("withdrawn verdicts: the packet under the presentation was dropped or cut in %0d of %0d rounds, %0d verdicts withdrawn",
+                   dropped, rounds, verdicts_withdrawn));
+  endtask
+
+  task automatic withdrawn_round(int style, int spread, int offset, int flow);
+    int unsigned long_packet;
+    int unsigned next;
+    int unsigned others[40];
+    int unsigned later[40];
+    longint start;
+    string what;
+    string styles[2] = '{"lowered", "changed"};
+    what = $sformatf("withdrawn verdict, %s at offset %0d", styles[style], offset);
+    if (spread) what = {what, ", 40 other flows"};
+
+    // A long class-7 packet, then the flow's packet in class 2 behind it
+    set_eg_ready(100);
+    long_packet = send(12'hCA2, 7, 20, 32);
+    withdrawn_target = send(flow, 2, 2, 32);
+    wait_sent_cells(long_packet, 1);
+    start = model.first_transfer_cycle(long_packet);
+
+    // An accepted verdict on an idle flow, then the flow's verdict while vd_ready is low
+    verdict(12'hC06, start + offset);
+    verdict(flow, 0, 1);
+    if (style) verdict(12'hC07);
+    wait_verdicts_idle();
+    wait_finished(long_packet);
+    check_at_rest(what);
+
+    // The flow's next packet, alone or behind one packet of each of 40 flows
+    if (spread) begin
+      set_eg_ready(0);
+      for (int i = 0; i < 40; i++) others[i] = send(12'h340 + i, 1, 1, 32);
+    end
+    next = send(flow, 6, 1, 32);
+    wait_ingress_idle();
+    wait_cycles(20);
+    set_eg_ready(100);
+    wait_finished(next);
+    if (model.egress_class_of(next) != 6) begin
+      fail($sformatf("%s: packet %0d of flow 0x%03h left in class %0d, expected its in_class 6 (the packet under the presentation sent %0d cells)",
+                     what, next, flow, model.egress_class_of(next), model.sent_cells(withdrawn_target)));
+    end
+
+    // A later packet of each of the 40 flows, whose chains have left
+    if (spread) begin
+      for (int i = 0; i < 40; i++) wait_finished(others[i]);
+      wait_cycles(20);
+      for (int i = 0; i < 40; i++) later[i] = send(12'h340 + i, 5, 1, 32);
+      wait_ingress_idle();
+      for (int i = 0; i < 40; i++) begin
+        wait_finished(later[i]);
+        if (model.egress_class_of(later[i]) != 5) begin
+          fail($sformatf("%s: packet %0d of flow 0x%03h left in class %0d after its chain had left, expected its in_class 5",
+                         what, later[i], 12'h340 + i, model.egress_class_of(later[i])));
+        end
+      end
+    end
+    check_at_rest(what);
+  endtask

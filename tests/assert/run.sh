@@ -52,35 +52,49 @@ for file in "${models[@]}" "${files[@]}"; do
     [ -f "$file" ] || fail "$file is missing"
 done
 
-# Compile with assertions
-mkdir -p "$build"
-echo "assert: compiling ${#files[@]} files and ${#models[@]} models into $build"
-start=$SECONDS
-verilator --binary --assert --timing --timescale "$timescale" -Wno-fatal -j 4 \
-    --top-module "$top" --Mdir "$build/obj" -o bench "${includes[@]}" \
-    "${models[@]}" "${files[@]}" > "$build/compile.log" 2>&1 \
-    || fail "compile failed, see $build/compile.log"
-echo "assert: compiled in $((SECONDS - start)) s"
+# Compile with assertions, at the design's default of 8 banks and with QM_BANKS at the other accepted counts
+compile() {
+    local banks=$1
+    local dir=$2
+    shift 2
+    echo "assert: compiling ${#files[@]} files and ${#models[@]} models at $banks banks into $dir"
+    start=$SECONDS
+    verilator --binary --assert --timing --timescale "$timescale" -Wno-fatal -j 4 \
+        --top-module "$top" --Mdir "$dir" -o bench "${includes[@]}" "$@" \
+        "${models[@]}" "${files[@]}" > "$dir.compile.log" 2>&1 \
+        || fail "compile at $banks banks failed, see $dir.compile.log"
+    echo "assert: compiled in $((SECONDS - start)) s"
+}
 
-# Run the random and cases tests
-runs=("+test=random +seed=1" "+test=random +seed=2" "+test=random +seed=3" "+test=cases")
+mkdir -p "$build"
+compile 8 "$build/obj"
+compile 6 "$build/obj_banks6" +define+QM_BANKS=6
+compile 7 "$build/obj_banks7" +define+QM_BANKS=7
+
+# Run the random and cases tests at 8 banks, and the rate and withdrawn-verdict tests at every bank count
+runs=("obj +test=random +seed=1" "obj +test=random +seed=2" "obj +test=random +seed=3" "obj +test=cases"
+      "obj +test=ingress_rate" "obj +test=withdrawn_verdict"
+      "obj_banks6 +test=ingress_rate" "obj_banks6 +test=withdrawn_verdict"
+      "obj_banks7 +test=ingress_rate" "obj_banks7 +test=withdrawn_verdict")
 failures=0
-for run in "${runs[@]}"; do
-    name=$(echo "$run" | tr -d '+' | tr ' =' ',_')
+for entry in "${runs[@]}"; do
+    obj=${entry%% *}
+    run=${entry#* }
+    name=$obj,$(echo "$run" | tr -d '+' | tr ' =' ',_')
     log="$build/$name.log"
-    echo "assert: running $run"
+    echo "assert: running $run in $obj"
     start=$SECONDS
     # shellcheck disable=SC2086
-    timeout 300 "$build/obj/bench" $run +period_ns="$period" > "$log" 2>&1
+    timeout 300 "$build/$obj/bench" $run +period_ns="$period" > "$log" 2>&1
     status=$?
     fired=$(grep -c "Assertion failed" "$log")
     if [ $status -ne 0 ] || [ "$fired" -ne 0 ] || grep -q -e "BENCH FAIL" -e "%Error" "$log" \
         || [ "$(grep "^BENCH " "$log" | tail -1)" != "BENCH PASS" ]; then
         grep -m 3 -e "Assertion failed" -e "BENCH FAIL" -e "%Error" "$log"
-        echo "assert: FAIL $run, exit status $status, $fired assertions fired, see $log"
+        echo "assert: FAIL $run in $obj, exit status $status, $fired assertions fired, see $log"
         failures=$((failures + 1))
     else
-        echo "assert: PASS $run in $((SECONDS - start)) s"
+        echo "assert: PASS $run in $obj in $((SECONDS - start)) s"
     fi
 done
 

@@ -3,16 +3,17 @@ Queue Manager Design Review
 ===========================
 
 The plan of the queue manager was reviewed against the requirements before design work, by working concrete cases
-through it. The revised plan was reviewed a second time, and the protocol models found two more faults. Each fault is
-listed below with its failing case, its severity, the fix that is now in the Queue Manager Specification, and the
-runs that cover it.
+through it. The revised plan was reviewed a second time, and the protocol models found two more faults. Two faults of
+the signed-off RTL were found by testbench runs. Each fault is listed below with its failing case, its severity, the
+fix that is now in the Queue Manager Specification, and the runs that cover it.
 
 The testbench runs are ``workload``, ``random`` (seeds 1 to 3), ``buffer``, ``registers``, ``resets``,
-``crossing``, ``review_a``, ``review_b`` and ``cases``. You select one with ``+test=NAME``, and a seed with
-``+seed=N``. The reference model of the testbench checks the port rules of the Queue Manager Interface in each run,
-and each run ends with a check at rest that credits and transfers add up to the accepted cells. The messages model
-and the pipeline model are the Murphi models of the specification, section Protocol models. A finding is closed only
-when its runs pass. On the RTL of the commit that states this, every run passes. Both Murphi models pass.
+``crossing``, ``review_a``, ``review_b``, ``cases``, ``ingress_rate`` and ``withdrawn_verdict``. You select one with
+``+test=NAME``, and a seed with ``+seed=N``. The reference model of the testbench checks the port rules of the Queue
+Manager Interface in each run, and each run ends with a check at rest that credits and transfers add up to the
+accepted cells. The messages model and the pipeline model are the Murphi models of the specification, section
+Protocol models. A finding is closed only when its runs pass. On the RTL of the commit that states this, every run
+passes. Both Murphi models pass.
 
 Review of the plan
 ==================
@@ -211,3 +212,38 @@ before it was built.
      - low
      - The Queue Manager Interface gives the egress fields no meaning while ``eg_valid`` is low.
      - reference model of every run
+
+Faults of the signed-off RTL
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 33 24
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - F. Two-cell packets of three flows of one parity run at one cell per cycle each way behind a backlog. Packets
+       A, B and C of one flow arrive back to back. B's first link word waits two cycles for its bank's link macro, C
+       leaves the descriptor stage only in the cycle after B is queued, and the write stage starts no first cell in
+       the cycle in which the record's packet moves on. The ingress takes 3,998 cells in 4,000 cycles at 8 banks. At
+       6 banks ``in_ready`` is low in 118 of 60,000 cycles, and a class-3 packet starts 11 cycles after a one-cell
+       class-6 packet is complete.
+     - medium
+     - A packet whose entry waits for the queue-stage packet of its flow moves on in the cycle in which that packet
+       is queued, with the entry that the queuing writes and that packet's class. A waiting slot behind the packet
+       record takes a closed packet that the descriptor stage cannot take yet, so the write stage starts a packet of
+       two cells or more whenever the waiting slot is free, decided from registers. A one-cell packet still waits for
+       an empty record.
+     - ``ingress_rate`` at 6, 7 and 8 banks, ``workload``
+   * - G. A verdict for flow F is presented while ``vd_ready`` is low and withdrawn before it is accepted. The dequeue
+       skips F's last queued packet on the presented register, and no bump follows, so F's entry keeps its count and
+       class and F's queued flag stays set. F's next packet, of another class, joins the old class, and its queuing
+       clears the newest flag of the old packet's head cell, which can head another flow's packet by then. That
+       flow's queued flag then never clears, and its next packet joins a stale class.
+     - high
+     - The dequeue clears the flow's queued flag for a stale packet that it took and that carries the newest flag
+       when only the presented register covers it, as for a sent packet. A packet that a verdict register covers
+       leaves the flag set, because that verdict's bump empties the chain.
+     - ``withdrawn_verdict`` at 6, 7 and 8 banks, with the assertions of ``cell_allocator`` on

@@ -131,6 +131,7 @@ module dequeue
     // Decisions of the cycle
     logic             head_owned;
     logic             head_covered;
+    logic             head_registered;
     logic             head_send;
     logic             head_job;
     logic             body_load;
@@ -161,16 +162,21 @@ module dequeue
     logic [1:0]       held_next;
     logic             pop;
 
-    // Check a packet against every verdict in force
-    function automatic logic covered(input logic [11:0] flow, input logic [3:0] epoch);
+    // Check a packet against the verdict registers
+    function automatic logic registered(input logic [11:0] flow, input logic [3:0] epoch);
         logic hit;
-        hit = presented_valid & (presented_flow == flow);
+        hit = 1'b0;
         for (int i = 0; i < VERDICT_REGISTERS; i++) begin
             if (verdict_valid[i] & (verdict_flow[i] == flow) & (verdict_intake[i] | (verdict_epoch[i] == epoch))) begin
                 hit = 1'b1;
             end
         end
         return hit;
+    endfunction
+
+    // Check a packet against every verdict in force
+    function automatic logic covered(input logic [11:0] flow, input logic [3:0] epoch);
+        return (presented_valid & (presented_flow == flow)) | registered(flow, epoch);
     endfunction
 
     // Take the cell read in the last cycle
@@ -191,6 +197,7 @@ module dequeue
     // A packet that the walker took is only head-freed, with its body too if the dequeue won the pending flag.
     assign head_owned = test_flag;
     assign head_covered = covered(head_descriptor.flow, head_descriptor.epoch);
+    assign head_registered = registered(head_descriptor.flow, head_descriptor.epoch);
     assign head_send = arrival & arrival_head & head_owned & !head_covered;
     assign head_job = arrival & arrival_head & !arrival_link.last & ((head_owned & head_covered) | (!head_owned & test_pending));
 
@@ -462,15 +469,16 @@ module dequeue
         end
     end
 
-    // Mark a flow empty when its newest packet is sent
-    // A skipped packet leaves its flow's flag set. A verdict has then emptied the chain, and the chain's next
-    // packet sets the flag again before it is read.
+    // Mark a flow empty when its newest packet leaves
+    // A packet that a verdict register covers leaves its flow's flag set. That verdict's bump empties the chain, and
+    // the chain's next packet sets the flag again before it is read. A packet that the presented register alone
+    // covers clears the flag like a sent packet, because a presented verdict can be withdrawn and then makes no bump.
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             flow_clear_valid <= 1'b0;
             flow_clear <= '0;
         end else begin
-            flow_clear_valid <= head_send & test_newest;
+            flow_clear_valid <= arrival & arrival_head & head_owned & !head_registered & test_newest;
             flow_clear <= head_descriptor.flow;
         end
     end

@@ -155,7 +155,14 @@ module enqueue
     logic            record_closed;
     logic [10:0]     record_limit;
     packet_t         record;
+    packet_t         record_held;
+    packet_t         record_kept;
     logic [1:0]      next_tag;
+
+    // Waiting slot
+    logic            waiting_valid;
+    packet_t         waiting;
+    packet_t         waiting_kept;
 
     // Closing stages
     logic            describe_valid;
@@ -164,6 +171,7 @@ module enqueue
     logic            describe_pending;
     logic            describe_early;
     logic            describe_reading;
+    logic            describe_follow;
     logic            tail_queued;
     logic            queue_stage_valid;
     packet_t         queue_packet;
@@ -222,6 +230,10 @@ module enqueue
     logic            describe_accept;
     logic            drained;
     logic            record_leave;
+    logic            waiting_leave;
+    logic            describe_take;
+    logic            doom_waiting;
+    logic            waiting_resolve;
     logic            intake_block;
     logic            append_blocked;
     logic [2:0]      entry_tail_bank;
@@ -232,6 +244,7 @@ module enqueue
     logic            describe_resolve;
     logic            record_resolve;
     logic            table_read_for_describe;
+    logic            table_read_for_waiting;
     logic            table_read_for_record;
     logic            table_read_for_first;
     logic            described_now;
@@ -349,7 +362,11 @@ module enqueue
     assign discard_ok = discard_now & !(finalize & !request_room);
 
     // Decide the cell write from registers
-    assign want_write = ingress_head_valid & !discard_now & (receiving ? request_room : !record_valid);
+    // A first cell of a longer packet may enter the record while the record holds a closed packet and the waiting slot
+    // is free, because that packet then moves on to the descriptor stage or to the waiting slot. A record that is held
+    // while no packet is received has closed. A one-cell packet still waits for an empty record, so that one-cell
+    // packets reach the descriptor stage at one every two cycles.
+    assign want_write = ingress_head_valid & !discard_now & (receiving ? request_room : (!record_valid | (!waiting_valid & !ingress_head.last)));
 
     // Pick a bank that the dequeue does not read
     // This is the last step of the single-cycle loop from the link macros' outputs.
@@ -410,6 +427,10 @@ module enqueue
         first_state = ENTRY_VALID;
         if (bump_valid & (bump_flow == ingress_head.flow)) begin
             first_entry = bump_entry;
+        end else if (record_valid & (record.flow == ingress_head.flow)) begin
+            first_state = ENTRY_PENDING;
+        end else if (waiting_valid & (waiting.flow == ingress_head.flow)) begin
+            first_state = ENTRY_PENDING;
         end else if (describe_valid & (describe_packet.flow == ingress_head.flow)) begin
             first_state = ENTRY_PENDING;
         end else if (queue_stage_valid & (queue_packet.flow == ingress_head.flow)) begin
@@ -426,25 +447,40 @@ module enqueue
     // Find a first cell whose entry must be read
     // This repeats the last case above without the queue stage's leave, which depends on the flow-table grant.
     assign first_unknown = !(bump_valid & (bump_flow == ingress_head.flow))
+                         & !(record_valid & (record.flow == ingress_head.flow))
+                         & !(waiting_valid & (waiting.flow == ingress_head.flow))
                          & !(describe_valid & (describe_packet.flow == ingress_head.flow))
                          & !(queue_stage_valid & (queue_packet.flow == ingress_head.flow))
                          & !(last_flow_valid & (last_flow == ingress_head.flow));
 
     // Read a flow entry, for the older packet first
-    // A first cell's read goes out with its write, decided from registers, so the entry is back a cycle earlier.
-    // If no bank takes the cell, the read is simply repeated.
+    // A first cell's read goes out with its write into an empty record, decided from registers, so the entry is back a
+    // cycle earlier. If no bank takes the cell, or the cell enters while the record's packet moves on, the record
+    // repeats the read.
     assign table_read_for_describe = describe_valid & (describe_packet.entry_state == ENTRY_READ);
-    assign table_read_for_record = !table_read_for_describe & record_valid & (record.entry_state == ENTRY_READ);
+    assign table_read_for_waiting = !table_read_for_describe & waiting_valid & (waiting.entry_state == ENTRY_READ);
+    assign table_read_for_record = !table_read_for_describe & !table_read_for_waiting & record_valid & (record.entry_state == ENTRY_READ);
     assign first_read = ingress_head_valid & !receiving & !ingress_head_doom & !record_valid & first_unknown;
     assign table_read_for_first = !table_read_for_describe & first_read;
-    assign table_read_request = table_read_for_describe | table_read_for_record | table_read_for_first;
-    assign table_read_flow = table_read_for_describe ? describe_packet.flow : (record_valid ? record.flow : ingress_head.flow);
+    assign table_read_request = table_read_for_describe | table_read_for_waiting | table_read_for_record | table_read_for_first;
+
+    always_comb begin
+        if (table_read_for_describe) begin
+            table_read_flow = describe_packet.flow;
+        end else if (table_read_for_waiting) begin
+            table_read_flow = waiting.flow;
+        end else if (record_valid) begin
+            table_read_flow = record.flow;
+        end else begin
+            table_read_flow = ingress_head.flow;
+        end
+    end
 
     // Mark a read that an earlier write already delayed
     // Such a read goes before the write. Its request and macro come from registers, so the write grant never waits
     // for the ingress head.
-    assign table_read_retry = table_read_for_describe | table_read_for_record;
-    assign table_retry_macro = table_read_for_describe ? describe_packet.flow[0] : record.flow[0];
+    assign table_read_retry = table_read_for_describe | table_read_for_waiting | table_read_for_record;
+    assign table_retry_macro = table_read_for_describe ? describe_packet.flow[0] : (table_read_for_waiting ? waiting.flow[0] : record.flow[0]);
 
     // Mark a granted first read
     always_comb begin
@@ -455,7 +491,15 @@ module enqueue
     end
 
     // Take the entry from its macro
-    assign read_entry = table_read_data[(describe_valid & (describe_packet.entry_state == ENTRY_READING)) ? describe_packet.flow[0] : record.flow[0]];
+    always_comb begin
+        if (describe_valid & (describe_packet.entry_state == ENTRY_READING)) begin
+            read_entry = table_read_data[describe_packet.flow[0]];
+        end else if (waiting_valid & (waiting.entry_state == ENTRY_READING)) begin
+            read_entry = table_read_data[waiting.flow[0]];
+        end else begin
+            read_entry = table_read_data[record.flow[0]];
+        end
+    end
 
     // Follow the ingress through a packet
     always_ff @(posedge clock) begin
@@ -479,17 +523,63 @@ module enqueue
 
     // Hold the packet record until the descriptor stage takes it
     // A packet that closes at its first cell stays in the record for a cycle, so that every packet enters the
-    // descriptor stage from the record's registers.
-    assign record_leave = ((record_valid & record_closed) | (close_now & receiving)) & describe_accept;
-    assign queued_load = record_leave;
-    assign queued_load_group = record.flow[11:6];
-    assign queued_group_load = first_write;
-    assign queued_group_next = ingress_head.flow[11:6];
+    // descriptor stage from the record's registers or the waiting slot. A closed packet that the descriptor stage does
+    // not take when the next packet enters the record moves to the waiting slot, which the descriptor stage takes
+    // first.
+    assign waiting_leave = waiting_valid & describe_accept;
+    assign record_leave = ((record_valid & record_closed) | (close_now & receiving)) & describe_accept & !waiting_valid;
+    assign describe_take = waiting_leave | record_leave;
+
+    // Load the queued-flag group of the next packet to enter the descriptor stage
+    assign queued_load = describe_take;
+    assign queued_load_group = waiting_valid ? waiting.flow[11:6] : record.flow[11:6];
+    assign queued_group_load = waiting_leave | (first_write & (!record_valid | describe_accept));
+    assign queued_group_next = waiting_valid ? record.flow[11:6] : ingress_head.flow[11:6];
 
     // Take the entry of the packet ahead
-    // A same-flow packet in the descriptor stage is younger than the one leaving, so the record waits for it.
+    // A same-flow packet in the descriptor stage or the waiting slot is younger than the one leaving, so the packet
+    // behind it waits for it.
     assign record_resolve = (record.entry_state == ENTRY_PENDING) & queue_leave & (queue_packet.flow == record.flow)
-                          & !(describe_valid & (describe_packet.flow == record.flow));
+                          & !(describe_valid & (describe_packet.flow == record.flow))
+                          & !(waiting_valid & (waiting.flow == record.flow));
+    assign waiting_resolve = (waiting.entry_state == ENTRY_PENDING) & queue_leave & (queue_packet.flow == waiting.flow)
+                           & !(describe_valid & (describe_packet.flow == waiting.flow));
+
+    // Keep the record's packet up to date
+    always_comb begin
+        record_held = record;
+
+        // Doom against the presented verdict
+        if (doom_record) begin
+            record_held.doomed = 1'b1;
+        end
+
+        // Take the flow entry
+        if (bump_valid & (bump_flow == record.flow)) begin
+            record_held.entry = bump_entry;
+            record_held.entry_state = ENTRY_VALID;
+        end else if (record_resolve) begin
+            record_held.entry = queue_result;
+            record_held.entry_state = ENTRY_VALID;
+        end else if (record.entry_state == ENTRY_READING) begin
+            record_held.entry = read_entry;
+            record_held.entry_state = ENTRY_VALID;
+        end else if (table_read_for_record & table_read_grant) begin
+            record_held.entry_state = ENTRY_READING;
+        end
+    end
+
+    // Add a cell
+    always_comb begin
+        record_kept = record_held;
+        if (write_now & receiving) begin
+            record_kept.length = record.length + 11'd1;
+            if (tail == record.head) begin
+                record_kept.head_link = {6'(CELL_BYTES), 1'b0, new_cell};
+            end
+            record_kept.drop = record.drop | malformed | reaches_limit;
+        end
+    end
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
@@ -514,14 +604,7 @@ module enqueue
             record.tag <= next_tag;
             next_tag <= next_tag + 2'd1;
         end else begin
-            // Add a cell
-            if (write_now) begin
-                record.length <= record.length + 11'd1;
-                if (tail == record.head) begin
-                    record.head_link <= {6'(CELL_BYTES), 1'b0, new_cell};
-                end
-                record.drop <= record.drop | malformed | reaches_limit;
-            end
+            record <= record_kept;
             if (close_now) begin
                 record_closed <= 1'b1;
             end
@@ -529,24 +612,52 @@ module enqueue
                 record_valid <= 1'b0;
                 record_closed <= 1'b0;
             end
+        end
+    end
 
-            // Doom against the presented verdict
-            if (doom_record) begin
-                record.doomed <= 1'b1;
+    // Keep the waiting packet up to date
+    assign doom_waiting = presented_valid & (presented_flow == waiting.flow);
+
+    always_comb begin
+        waiting_kept = waiting;
+
+        // Doom against the presented verdict
+        if (doom_waiting) begin
+            waiting_kept.doomed = 1'b1;
+        end
+
+        // Take the flow entry
+        if (bump_valid & (bump_flow == waiting.flow)) begin
+            waiting_kept.entry = bump_entry;
+            waiting_kept.entry_state = ENTRY_VALID;
+        end else if (waiting_resolve) begin
+            waiting_kept.entry = queue_result;
+            waiting_kept.entry_state = ENTRY_VALID;
+        end else if (waiting.entry_state == ENTRY_READING) begin
+            waiting_kept.entry = read_entry;
+            waiting_kept.entry_state = ENTRY_VALID;
+        end else if (table_read_for_waiting & table_read_grant) begin
+            waiting_kept.entry_state = ENTRY_READING;
+        end
+    end
+
+    // Fill the waiting slot
+    // A free slot follows the record, so that its load needs no enable from the descriptor stage. It takes only a
+    // closed packet, so it leaves out the cell writes, which come late from the bank choice.
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            waiting_valid <= 1'b0;
+            waiting <= '0;
+        end else begin
+            if (first_write & record_valid & !describe_accept) begin
+                waiting_valid <= 1'b1;
+            end else if (waiting_leave) begin
+                waiting_valid <= 1'b0;
             end
-
-            // Take the flow entry
-            if (bump_valid & (bump_flow == record.flow)) begin
-                record.entry <= bump_entry;
-                record.entry_state <= ENTRY_VALID;
-            end else if (record_resolve) begin
-                record.entry <= queue_result;
-                record.entry_state <= ENTRY_VALID;
-            end else if (record.entry_state == ENTRY_READING) begin
-                record.entry <= read_entry;
-                record.entry_state <= ENTRY_VALID;
-            end else if (table_read_for_record & table_read_grant) begin
-                record.entry_state <= ENTRY_READING;
+            if (waiting_valid) begin
+                waiting <= waiting_kept;
+            end else begin
+                waiting <= record_held;
             end
         end
     end
@@ -586,7 +697,8 @@ module enqueue
     end
 
     // Check that a packet's link words are all written
-    // Three packets can have words in flight (open, descriptor and queue stages), so the tags count to four.
+    // Four packets can have words in flight (record, waiting slot, descriptor and queue stages), and their tags, given
+    // in packet order, count to four.
     always_comb begin
         drained = !(request_valid[0] & (request_held_tag[0] == queue_packet.tag)) & !(request_valid[1] & (request_held_tag[1] == queue_packet.tag));
         for (int b = 0; b < BANKS; b++) begin
@@ -631,16 +743,30 @@ module enqueue
     assign descriptor_address = describe_packet.head;
     assign descriptor_data = new_descriptor;
 
+    // Follow an older packet of the flow in its queuing cycle
+    // That packet is the chain's tail from this cycle on, so this packet takes the entry that it writes and its class.
+    assign describe_follow = describe_pending & table_write_grant & (queue_packet.flow == describe_packet.flow);
+
     // Choose the class
     // The chain's tail is still queued exactly when the chain is not empty and the flow's queued flag is set. The
     // flag is read from the registered flow of this stage and already leaves out a departure in this cycle. An older
-    // packet of the same flow is never queued in the cycle of this read, because this packet then waits for its entry.
+    // packet of the same flow is never queued in the cycle of this read, because this packet then waits for its entry
+    // or follows it.
     assign queued_read_flow = describe_packet.flow;
-    assign tail_queued = (describe_packet.entry.count != '0) & queued_read;
-    assign chosen_class = tail_queued ? describe_packet.entry.traffic_class : describe_packet.traffic_class;
+    assign tail_queued = describe_follow | ((describe_packet.entry.count != '0) & queued_read);
+
+    always_comb begin
+        if (describe_follow) begin
+            chosen_class = queue_packet.traffic_class;
+        end else if (tail_queued) begin
+            chosen_class = describe_packet.entry.traffic_class;
+        end else begin
+            chosen_class = describe_packet.traffic_class;
+        end
+    end
 
     // Move on to the queue stage
-    assign describe_leave = describe_ready
+    assign describe_leave = (describe_ready | describe_follow)
                           & (describe_packet.drop | describe_packet.doomed | described_now)
                           & (!queue_stage_valid | queue_leave);
     assign describe_accept = !describe_valid | describe_leave;
@@ -653,31 +779,13 @@ module enqueue
             describe_packet <= '0;
             described <= 1'b0;
         end else begin
-            if (record_leave) begin
+            if (describe_take) begin
                 describe_valid <= 1'b1;
-                describe_packet <= record;
                 described <= 1'b0;
-                if (write_now) begin
-                    describe_packet.length <= record.length + 11'd1;
-                    if (tail == record.head) begin
-                        describe_packet.head_link <= {6'(CELL_BYTES), 1'b0, new_cell};
-                    end
-                    describe_packet.drop <= record.drop | malformed | reaches_limit;
-                end
-                if (doom_record) begin
-                    describe_packet.doomed <= 1'b1;
-                end
-                if (bump_valid & (bump_flow == record.flow)) begin
-                    describe_packet.entry <= bump_entry;
-                    describe_packet.entry_state <= ENTRY_VALID;
-                end else if (record_resolve) begin
-                    describe_packet.entry <= queue_result;
-                    describe_packet.entry_state <= ENTRY_VALID;
-                end else if (record.entry_state == ENTRY_READING) begin
-                    describe_packet.entry <= read_entry;
-                    describe_packet.entry_state <= ENTRY_VALID;
-                end else if (table_read_for_record & table_read_grant) begin
-                    describe_packet.entry_state <= ENTRY_READING;
+                if (waiting_valid) begin
+                    describe_packet <= waiting_kept;
+                end else begin
+                    describe_packet <= record_kept;
                 end
             end else begin
                 if (describe_leave) begin
@@ -742,7 +850,16 @@ module enqueue
                            ? queue_packet.head[10:8] : class_tail[describe_packet.entry.traffic_class][10:8];
     assign own_tail_bank = (table_write_grant & (queue_packet.traffic_class == describe_packet.traffic_class))
                          ? queue_packet.head[10:8] : class_tail[describe_packet.traffic_class][10:8];
-    assign chosen_tail_bank = tail_queued ? entry_tail_bank : own_tail_bank;
+
+    always_comb begin
+        if (describe_follow) begin
+            chosen_tail_bank = queue_packet.head[10:8];
+        end else if (tail_queued) begin
+            chosen_tail_bank = entry_tail_bank;
+        end else begin
+            chosen_tail_bank = own_tail_bank;
+        end
+    end
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
@@ -799,6 +916,10 @@ module enqueue
                 queue_packet <= describe_packet;
                 queue_packet.traffic_class <= chosen_class;
                 queue_tail_queued <= tail_queued;
+                if (describe_follow) begin
+                    queue_packet.entry <= new_entry;
+                    queue_packet.entry_state <= ENTRY_VALID;
+                end
                 if (presented_valid & (presented_flow == describe_packet.flow)) begin
                     queue_packet.doomed <= 1'b1;
                 end
@@ -844,9 +965,15 @@ module enqueue
     head_pointers_agree: assert property (@(posedge clock) disable iff (!reset_n)
         head_select == 3'(1 << read_pointer));
     class_read_apart_from_queuing: assert property (@(posedge clock) disable iff (!reset_n)
-        !(describe_leave && table_write_grant && queue_packet.flow == describe_packet.flow
+        !(describe_leave && !describe_follow && table_write_grant && queue_packet.flow == describe_packet.flow
           && !describe_packet.drop && !describe_packet.doomed));
     tail_queued_only_in_chain: assert property (@(posedge clock) disable iff (!reset_n)
         !(queue_stage_valid && queue_tail_queued && queue_packet.entry.count == '0 && !queue_packet.doomed && !queue_packet.drop));
+    record_closed_when_received: assert property (@(posedge clock) disable iff (!reset_n)
+        !(record_valid && !receiving && !record_closed));
+    waiting_ahead_of_record: assert property (@(posedge clock) disable iff (!reset_n)
+        !waiting_valid || (record_valid && record.tag == waiting.tag + 2'd1));
+    waiting_behind_descriptor: assert property (@(posedge clock) disable iff (!reset_n)
+        !(waiting_valid && describe_valid) || (waiting.tag == describe_packet.tag + 2'd1));
 
 endmodule

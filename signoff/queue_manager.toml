@@ -75,8 +75,8 @@ reason = "the state register only ever holds the five named codes, so the defaul
 # same values as without the mutant. This holds for any inputs, so the mutant is equivalent, but the prover does not
 # finish it within its time.
 #
-# Survivor 103, rtl/dequeue.sv, the term of one verdict register stuck at 0 in active_cover. vd_valid and vd_flow are
-# held from the presentation p to the handshake h, so the presented register holds F in every cycle from p+1 to h+1
+# Survivor 103, rtl/dequeue.sv, the term of one verdict register stuck at 0 in active_cover. The presentation of an
+# accepted verdict holds vd_flow from p to the handshake h, so the presented register holds F in every cycle from p+1 to h+1
 # and compares by flow alone. The packet being sent in p+1 is covered there and keeps the cover in active_covered. A
 # packet whose head is checked in p+1 or later meets the presented register, the intake registers (h+1 and h+2) and
 # the verdict register (h+3 to T+3) in the head check, which keeps the full compare, and is skipped, so no covered
@@ -102,6 +102,11 @@ reason = "the state register only ever holds the five named codes, so the defaul
 # reset acts, so both answers meet the specification's rule for an access in flight. Reset pulses shorter than the
 # specification's 10 ns would show the change. In test_mode the resets act at the next edges after the pins fall,
 # and it makes no difference.
+#
+# Survivor 27, rtl/cell_allocator.sv, bit 3 inverted on the A input of one multiplexer of the chain that finds
+# first_pending_group in bank 7. Not explained by a proof or a test. If it is the chain's first multiplexer, whose A
+# input is the constant 0, the group changes only when bank 7 has no pending head, and the value is then unused, so
+# the mutant is equivalent. Which multiplexer of the chain the draw took was not traced, and no test was added for it.
 #
 # Survivor 26, rtl/enqueue.sv, !receiving inverted in first_read. A first cell then never asks for its flow entry with
 # its write, and the packet record repeats the read a cycle later, the fourth source of the specification's flow

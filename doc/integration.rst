@@ -394,19 +394,21 @@ Supply
 ======
 
 The block has one supply, ``VDD`` and ``VSS``, and its supply pins are its M9 straps. The straps run north to south
-over the whole core, 1.6 um wide at a pitch of 21.6 um for each net, with ``VDD`` and ``VSS`` side by side. You
-connect the chip's grid to them from the Pad layer through V9, or with M9 straps laid over them. The abstract blocks
-every layer from M1 to M9 over the whole block, so no chip-level wire can cross it on those layers.
+over the whole core, 1.6 um wide at a pitch of 8.64 um for each net, with the ``VDD`` and ``VSS`` straps 4.32 um
+apart, center to center. You connect the chip's grid to them from the Pad layer through V9, or with M9 straps laid
+over them. The abstract blocks every layer from M1 to M9 over the whole block, so no chip-level wire can cross it on
+those layers.
 
-Inside the block the standard-cell rails are on M1 and M2, tied to straps on M5, M6, M7, M8 and M9 by stacked vias,
-and a grid of M5 straps over each SRAM ties the macro's M4 supply pins to the core grid's M6 straps
-(``flow/power.tcl``). Signals use M1 to M7 only.
+Inside the block the standard-cell rails are on M1 and M2. Wherever an M9 strap crosses a rail of its own net, a
+stack of vias from M2 to M9 ties them together, and wherever it crosses an SRAM's M4 supply pin of its net, a stack
+from M4 to M9 does. Each stack is two cuts across. M8 straps 0.144 um wide at a pitch of 10.8 um for each net, laid
+between the rails outside the SRAMs, join the M9 straps (``flow/power.tcl``). No supply strap lies on M3 to M7, and signals use M1 to
+M7 only.
 
 The static IR drop must stay within 3% per rail, and the block was signed off flat as one level, so it takes that
-whole share (Queue Manager Specification, section Power). The drops of the chip grid and of the block add. The last
-sign-off run of the frozen design measured 1.80% on ``VDD`` and 1.67% on ``VSS`` (runs/final_signoff.rst), an
-estimate that rests on the SRAMs' stated power. The SRAMs draw 47.5 mW by the figures of the specification (section
-Power), on top of the logic.
+whole share (Queue Manager Specification, section Power). The drops of the chip grid and of the block add. The grid
+described here has not yet been through a sign-off run, so the block has no measured drop on it. The SRAMs draw
+47.5 mW by the figures of the specification (section Power), on top of the logic.
 
 
 Hand-off views

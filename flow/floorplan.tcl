@@ -11,6 +11,9 @@ setup_timing
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Swap in the scan flops first, since the outline is sized from the netlist as it is placed
+swap_scan_flops
+
 # Add up standard-cell and macro area
 set cell_area 0.0
 set macro_area 0.0
@@ -37,6 +40,8 @@ set core_height [expr {round(($aspect_ratio * $core_width + $core_margin) / $gri
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+puts [format "floorplan: starting utilization %.2f%%, cells and macros %.0f um2 over a core of %.0f um2" \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$cell_area + $macro_area}] [expr {$core_width * $core_height}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -244,9 +249,6 @@ place_side north [dict get $ports_by_side north] [expr {$core_margin + $x0}] [ex
 # AHB, clocks, resets and test south over the east pin channel
 lassign [lindex $channels 1] x0 y0 x1 y1
 place_side south [dict get $ports_by_side south] [expr {$core_margin + $x0}] [expr {$core_margin + $x1}]
-
-# Swap in the scan flops ahead of placement, since they are larger
-swap_scan_flops
 
 # Report and save
 report_design_area

@@ -158,10 +158,12 @@ signoff: $(QM_BUILD)/final.gds $(QM_BUILD)/final.odb
 # Hold the placed design and the flow settings to the floorplan and scan targets
 QM_CHECK = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
+# The starting utilization is read from the floorplan's database, beside the placed one
 check_floorplan: $(QM_BUILD)/3_place.odb
 	CHECK_DESIGN=$< $(QM_CHECK)
 
-# Show the check failing on a settings file and on a placed DEF that miss the targets
+# Show the check failing on a settings file, a placed DEF, an outline and a grid that miss the targets
+QM_CASE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 check_floorplan_cases: $(QM_BUILD)/3_place.odb
 	@mkdir -p $(QM_BUILD)/cases
 	@echo "case: settings off target"
@@ -169,10 +171,21 @@ check_floorplan_cases: $(QM_BUILD)/3_place.odb
 	  status=$$?; grep -E "FAIL|Error" $(QM_BUILD)/cases/bad_settings.log; \
 	  test $$status -ne 0 && grep -q "^settings .*FAIL" $(QM_BUILD)/cases/bad_settings.log && grep -q "^layers .*FAIL" $(QM_BUILD)/cases/bad_settings.log
 	@echo "case: rotated macro and a pin on the wrong side"
-	@CASE_INPUT=$< CASE_OUTPUT=$(QM_BUILD)/cases/bad_placement.def openroad -exit -no_init -no_splash tests/cases/floorplan_bad_placement.tcl > $(QM_BUILD)/cases/bad_placement_edit.log 2>&1
-	@CHECK_DESIGN=$(QM_BUILD)/cases/bad_placement.def $(QM_CHECK) > $(QM_BUILD)/cases/bad_placement.log 2>&1; \
+	@CASE_INPUT=$< CASE_OUTPUT=$(QM_BUILD)/cases/bad_placement.def $(QM_CASE) tests/cases/floorplan_bad_placement.tcl > $(QM_BUILD)/cases/bad_placement_edit.log 2>&1
+	@CHECK_DESIGN=$(QM_BUILD)/cases/bad_placement.def CHECK_FLOORPLAN=$(QM_BUILD)/2_1_floorplan.odb $(QM_CHECK) > $(QM_BUILD)/cases/bad_placement.log 2>&1; \
 	  status=$$?; grep -E "FAIL|Error" $(QM_BUILD)/cases/bad_placement.log; \
 	  test $$status -ne 0 && grep -q "^macros .*FAIL" $(QM_BUILD)/cases/bad_placement.log && grep -q "^pins .*FAIL" $(QM_BUILD)/cases/bad_placement.log
+	@echo "case: outline sized before the scan swap"
+	@CASE_INPUT=$(QM_BUILD)/2_1_floorplan.odb CASE_OUTPUT=$(QM_BUILD)/cases/presized_outline.odb $(QM_CASE) tests/cases/floorplan_presized_outline.tcl > $(QM_BUILD)/cases/presized_outline_edit.log 2>&1
+	@grep "^case:" $(QM_BUILD)/cases/presized_outline_edit.log
+	@CHECK_DESIGN=$< CHECK_FLOORPLAN=$(QM_BUILD)/cases/presized_outline.odb $(QM_CHECK) > $(QM_BUILD)/cases/presized_outline.log 2>&1; \
+	  status=$$?; grep -E "FAIL|Error" $(QM_BUILD)/cases/presized_outline.log; \
+	  test $$status -ne 0 && grep -q "^start .*FAIL" $(QM_BUILD)/cases/presized_outline.log
+	@echo "case: supply straps on M5, M6 and M7"
+	@CASE_INPUT=$< CASE_OUTPUT=$(QM_BUILD)/cases/signal_layer_straps.odb $(QM_CASE) -threads $(FLOW_THREADS) tests/cases/floorplan_signal_layer_straps.tcl > $(QM_BUILD)/cases/signal_layer_straps_edit.log 2>&1
+	@CHECK_DESIGN=$(QM_BUILD)/cases/signal_layer_straps.odb CHECK_FLOORPLAN=$(QM_BUILD)/2_1_floorplan.odb $(QM_CHECK) > $(QM_BUILD)/cases/signal_layer_straps.log 2>&1; \
+	  status=$$?; grep -E "FAIL|Error|supply straps" $(QM_BUILD)/cases/signal_layer_straps.log; \
+	  test $$status -ne 0 && grep -q "^straps .*FAIL" $(QM_BUILD)/cases/signal_layer_straps.log && grep -q "^layers .*pass" $(QM_BUILD)/cases/signal_layer_straps.log
 	@echo "check_floorplan_cases: each bad input failed as expected"
 
 .DELETE_ON_ERROR:

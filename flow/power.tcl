@@ -8,30 +8,32 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Standard-cell grid: rails on M1 and M2, straps up to the block pins on M9
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+# Straps only on the grid layers: M8 across, M9 upward, which holds the block pins
+lassign $grid_layers strap_layer_across strap_layer_up
+define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer_up
+
+# Rails on M1 and M2
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
 
-# Space the V6 and V8 cuts, since pdngen's default arrays break the kit's via spacing
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+# M9 straps, tied to every rail that they cross by a stack of vias
+# Each stack is held to two cuts across, so that it blocks only a few tracks on M3 to M8.
+# The pitch leaves less than a link macro's width between the straps of one net, so every SRAM gets both nets.
+# The cut pitch spaces the V6, V7 and V8 cuts as the kit's rules ask.
+add_pdn_stripe -grid core -layer $strap_layer_up -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.0
+add_pdn_connect -grid core -layers [list M2 $strap_layer_up] -cut_pitch 0.114 -max_columns 2
 
-# SRAM grid: dense M5 straps across the macros' M4 rails, tied to the core grid's M6
-# Give it no halo, or the short rows beside the SRAMs lose their straps (PDN-0179)
+# M8 straps joining the M9 straps
+# Each lies in the gap between two rails, since an M8 strap over a rail blocks that rail's stacks to M9.
+# That limits it to 0.144 um, which keeps 0.04 um to the stack pads on both sides.
+add_pdn_stripe -grid core -layer $strap_layer_across -width 0.144 -spacing 0.126 -pitch 10.8 -offset 4.455
+add_pdn_connect -grid core -layers $grid_layers -cut_pitch 0.114
+
+# SRAM grid: stacks from the macros' M4 supply pins to the M9 straps that cross them
+# Give it no halo, or the short rows beside the SRAMs lose their rails (PDN-0179)
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters -halo {0 0 0 0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers [list M4 $strap_layer_up] -cut_pitch 0.114 -max_columns 2
 
 pdngen
 

@@ -3,7 +3,8 @@
 # Read the settings and the placed design
 set settings [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/setup.tcl"}]
 set design $::env(CHECK_DESIGN)
-foreach file [list $settings $design] {
+set floorplan [expr {[info exists ::env(CHECK_FLOORPLAN)] ? $::env(CHECK_FLOORPLAN) : "[file dirname $design]/2_1_floorplan.odb"}]
+foreach file [list $settings $design $floorplan] {
   if {![file exists $file]} {
     error "check_floorplan: $file is missing"
   }
@@ -12,7 +13,7 @@ set ::env(QM_TOP) queue_manager
 set ::env(QM_BUILD) [file dirname $design]
 set ::env(FLOW_THREADS) 1
 source $settings
-puts "check_floorplan: $design against $settings"
+puts "check_floorplan: $design and $floorplan against $settings"
 if {[file extension $design] eq ".def"} {
   read_kit
   read_def $design
@@ -45,7 +46,36 @@ set core [$block getCoreArea]
 set ratio [expr {double([$die dy]) / [$die dx]}]
 result outline [expr {abs($ratio - 1.5) < 0.015}] [format "%.1f x %.1f um, ratio %.3f" [microns [$die dx]] [microns [$die dy]] $ratio]
 
-# Utilization of cells, taps and macros over the core
+# Starting utilization: cells and macros of the floorplan's netlist, scan flops included, over its core, taps left out
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $floorplan
+set floorplan_block [[$floorplan_db getChip] getBlock]
+set netlist_area 0.0
+set floorplan_scan_flops 0
+foreach inst [$floorplan_block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    continue
+  }
+  if {[string match SDFH* [$master getName]]} {
+    incr floorplan_scan_flops
+  }
+  set netlist_area [expr {$netlist_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set start_core [$floorplan_block getCoreArea]
+set start_width [microns [$start_core dx]]
+set start_height [microns [$start_core dy]]
+set start [expr {$netlist_area / $dbu / $dbu / ($start_width * $start_height)}]
+
+# Allow what rounding the core width to a site and its height to 2.16 um can move it by
+set site_width [microns [[[lindex [$floorplan_block getRows] 0] getSite] getWidth]]
+set height_step 2.16
+set rounding [expr {$utilization * ($site_width / 2 / $start_width + ($height_step + $aspect_ratio * $site_width) / 2 / $start_height)}]
+result start [expr {$floorplan_scan_flops > 0 && abs($start - $utilization) <= $rounding}] \
+  [format "%.2f%% of a %.3f x %.3f um core with %d scan flops, target %.0f%% to within %.2f%%" \
+    [expr {100 * $start}] $start_width $start_height $floorplan_scan_flops [expr {100 * $utilization}] [expr {100 * $rounding}]]
+
+# Utilization of cells, taps and macros over the core after placement
 set area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -56,7 +86,7 @@ foreach inst [$block getInsts] {
   }
 }
 set used [expr {$area / ([$core dx] * double([$core dy]))}]
-result utilization [expr {$used >= $utilization - 0.01 && $used <= $utilization + 0.06}] [format "%.1f%% of the core, started at %.0f%%" [expr {100 * $used}] [expr {100 * $utilization}]]
+result utilization [expr {$used >= $utilization - 0.01 && $used <= $utilization + 0.06}] [format "%.1f%% of the core after placement, started at %.1f%%" [expr {100 * $used}] [expr {100 * $start}]]
 
 # Macros upright or mirrored about the vertical axis, on the grid, inside the core
 lassign $macro_grid step_x step_y
@@ -160,29 +190,86 @@ foreach bterm [$block getBTerms] {
 }
 result pins [expr {$ports > 0 && ![llength $misplaced]}] "$ports ports[expr {[llength $misplaced] ? ", wrong side or layer: [lrange $misplaced 0 9]" : " on their sides"}]"
 
-# Power grid straps on M8 and M9, block supply pins on M9, no supply wire on a signal's own layers only
-set grid {}
+# Supply wires layer by layer: rails on M1 and M2, straps on the grid layers only
+# A via stack's landing pad is no longer than the widest grid strap is wide, so any longer wire is a strap.
+set grid_width 0
+set wires {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     continue
   }
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
-      if {![$wire isVia]} {
-        dict incr grid [$net getName],[[$wire getTechLayer] getName]
+      if {[$wire isVia]} {
+        continue
       }
+      set layer [[$wire getTechLayer] getName]
+      set width [expr {min([$wire getDX], [$wire getDY])}]
+      set length [expr {max([$wire getDX], [$wire getDY])}]
+      if {$layer in $grid_layers} {
+        set grid_width [expr {max($grid_width, $width)}]
+      }
+      lappend wires [list [$net getName] $layer [$wire getWireShapeType] $length]
     }
   }
 }
+set straps {}
+set rails {}
+set pads 0
+foreach wire $wires {
+  lassign $wire net layer shape length
+  if {$layer in {M1 M2} && $shape eq "FOLLOWPIN"} {
+    dict incr rails $net,$layer
+  } elseif {$length <= $grid_width} {
+    incr pads
+  } else {
+    dict incr straps $net,$layer
+  }
+}
+set layer_counts [join [lmap {key count} $straps {string cat "$count on $key"}] ", "]
+puts "check_floorplan: supply straps [expr {$layer_counts eq "" ? "none" : $layer_counts}]; rails [join [lmap {key count} $rails {string cat "$count on $key"}] ", "]; $pads via pads"
+
+set missing {}
+foreach net {VDD VSS} {
+  foreach layer {M1 M2} {
+    if {![dict exists $rails $net,$layer]} {
+      lappend missing $net,$layer
+    }
+  }
+}
+result rails [expr {![llength $missing]}] [expr {[llength $missing] ? "no rails for $missing" : "VDD and VSS rails on M1 and M2"}]
+
 set missing {}
 foreach net {VDD VSS} {
   foreach layer $grid_layers {
-    if {![dict exists $grid $net,$layer]} {
+    if {![dict exists $straps $net,$layer]} {
       lappend missing $net,$layer
     }
   }
 }
 result grid [expr {![llength $missing]}] [expr {[llength $missing] ? "no straps for $missing" : "VDD and VSS straps on $grid_layers"}]
+
+set stray {}
+dict for {key count} $straps {
+  if {[lindex [split $key ,] 1] ni $grid_layers} {
+    lappend stray "$count on $key"
+  }
+}
+result straps [expr {![llength $stray]}] [expr {[llength $stray] ? "supply straps off $grid_layers: [join $stray {, }]" : "no supply strap off $grid_layers"}]
+
+# Supply pins on the upper grid layer
+set pin_layers {}
+foreach net {VDD VSS} {
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict set pin_layers $net,[[$box getTechLayer] getName] 1
+      }
+    }
+  }
+}
+set upper [lindex $grid_layers end]
+result supply_pins [expr {[lsort [dict keys $pin_layers]] eq [list VDD,$upper VSS,$upper]}] "supply pins on [lsort [dict keys $pin_layers]]"
 
 # Net driven onward through buffers and inverters: the pins it finally reaches
 proc reached {net} {

@@ -284,7 +284,8 @@ Clocks, resets and test
      - clk (0 to 6), hclk (7)
      - scan chain outputs (tied low in the RTL, stitched by the flow)
 
-In functional mode you hold ``scan_en`` and ``test_mode`` low.
+In functional mode you hold ``scan_en`` and ``test_mode`` low. ``hclk`` may stop while no AHB access is in flight.
+The clk side runs on, and the AHB-Lite port serves accesses again once ``hclk`` runs.
 
 
 Ingress
@@ -323,8 +324,10 @@ packet with a drop mark, its further cells up to and including the cell with ``i
 ERRORS_OVERLONG counts the packet once. None of the packet is sent, and all its cells are credited. A packet of
 exactly MAX_CELLS cells whose last cell has ``in_end`` = 1 is not overlong.
 
-If the closing cell is malformed as well, the packet counts as malformed only. Each dropped packet counts once, under
-the first reason that applies to it, and a packet that a verdict has already doomed is not counted as an error.
+If the closing cell is malformed as well, the packet counts as malformed only. Each dropped packet counts once. A
+packet that a verdict covers, and whose malformed or MAX_CELLS-th cell is accepted at or before cycle h of that
+verdict (see `Cycle definitions`_), counts either as an error or in PACKETS_PURGED. If that cell is accepted after h,
+the packet counts in PACKETS_PURGED only.
 
 The limit that applies to a packet is the value of MAX_CELLS in the cycle in which its first cell is accepted. For a
 write to MAX_CELLS, packets whose first cell is accepted before the write's address phase use the old value, and
@@ -355,7 +358,11 @@ Credits
 The block returns one credit for each accepted cell that will not be transferred at the egress. Cells of dropped,
 purged and cut packets are credited, and cells that are sent are not.
 
-* A discarded cell (not written) is credited in the cycle after it is discarded.
+* A discarded cell (not written) is credited at most 3 cycles after its acceptance when no cell waits ahead of it in
+  the ingress buffer, and otherwise at most 3 cycles after the cells ahead of it have left the buffer. When a verdict
+  that is presented later drops the cell's packet, the 3 cycles count from that verdict's cycle p instead. The cell
+  with ``in_end`` of a covered packet whose earlier cells were written can take longer, because the block first marks
+  the end of the written cells.
 * A written cell is credited when it is freed without having been sent, which can be long after the packet's
   verdict or drop.
 * Credits that fall due in the same cycle are added into one transfer, so ``crd_cells`` can be above 1.
@@ -378,11 +385,11 @@ Verdicts
 Handshake
 ---------
 
-A verdict is accepted in each cycle in which ``vd_valid`` and ``vd_ready`` are both high. Once you raise ``vd_valid``,
-you hold it and ``vd_flow`` unchanged until the verdict is accepted. ``vd_ready`` is high when one of the four
-verdict registers is free, and it is low in the cycle after each accepted verdict, so you can present a verdict in
-every cycle but at most every other one is accepted. If you withdraw a verdict before it is accepted, packets of that
-flow that the block started to drop while it was presented stay dropped.
+A verdict is accepted in each cycle in which ``vd_valid`` and ``vd_ready`` are both high. ``vd_ready`` is high when
+one of the four verdict registers is free, and it is low in the cycle after each accepted verdict, so you can present
+a verdict in every cycle but at most every other one is accepted. You may lower ``vd_valid`` or change ``vd_flow``
+before the verdict is accepted. Packets of that flow that the block started to drop while it was presented stay
+dropped and count in PACKETS_PURGED.
 
 Cycle definitions
 -----------------
@@ -417,7 +424,11 @@ The workload run reports the figure ``verdict_cycles``, the worst over its verdi
 first-cell transfer of a covered packet) - p + 1, or 0 when no covered packet is sent. It is measured with ``eg_ready``
 held high, and its limit is 4.
 
-A verdict for a flow with nothing queued or held is counted in VERDICTS and has no other effect.
+A verdict for a flow with nothing queued or held is counted in VERDICTS and drops nothing. If a packet of the flow has
+been queued since the flow's last verdict or since ``rst_n``, the block also makes a walk of one failing test.
+WALK_HOPS goes up by 1 and WALK_CYCLES by 2, and the verdict register stays occupied, with walk active set in STATUS,
+until that walk ends. Otherwise the verdict register is free again in cycle h + 3, and the verdict has no other
+effect.
 
 
 Ordering
@@ -434,9 +445,11 @@ keeps a flow's packets in order. When the flow's last queued packet starts to le
 flow is being queued, the next packet can join either class (see `Where requests meet`_).
 
 To check priority at the ports, let P be a packet whose last cell is accepted in cycle a and that is sent with
-``eg_class`` = c. If ``eg_ready`` is high, no verdict is active and no packet changes its flow's class from cycle a
-on, then no packet with an ``eg_class`` below c has its first cell transferred after cycle a + 10 and before P's first
-cell. This allows up to 8 cycles for the block to queue P.
+``eg_class`` = c. If, from cycle a on, ``eg_ready`` is high, no verdict is active, no packet changes its flow's class
+and at least 1,025 cells are free, then no packet with an ``eg_class`` below c has its first cell transferred after
+cycle a + 10 and before P's first cell. This allows up to 8 cycles for the block to queue P. At least 1,025 free
+cells lie in five banks or more, which is enough for the block to find a bank for a cell in every cycle. With fewer
+free cells the block can wait for a bank, and strict priority still holds between queued packets.
 
 
 Registers
@@ -578,7 +591,7 @@ clears. The counters are 32 bits wide and wrap.
      - 0
      -
 
-A write to MAX_CELLS whose value is 0 or above 1,024 is ignored and answered with OKAY.
+A write to MAX_CELLS whose 32-bit write data is 0 or above 1,024 is ignored and answered with OKAY.
 
 A counter adds all the events of a cycle. When a clearing write and an increment meet in one cycle, the counter is
 cleared and the increment of that cycle is added, so no event is lost. Because a register access crosses from hclk to
@@ -605,7 +618,7 @@ the cycles after ``hrst_n`` rises that `Resets`_ describes. Only one access is i
    * - word access to a mapped offset
      - OKAY after 6 to 10 wait states, while the access crosses to clk and back
    * - word access to an unmapped offset
-     - ERROR, after the same crossing
+     - ERROR, after the same 6 to 10 wait states with ``ahb_hresp`` OKAY
    * - ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` not 0
      - ERROR at once, with no crossing
    * - any access while the clk side is in reset or not yet back from it

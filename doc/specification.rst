@@ -78,7 +78,7 @@ Parameters and sizes
      - 1 to MAX_CELLS cells (reset value 288 cells, 9,216 bytes, and at most 1,024)
    * - Size
      - about 100,000 cells and 19 macros at 8 banks, corrected from the first estimate of 50,000 once the queued
-       and newest flags were added (see `Queued-flow flags`_)
+       and newest flags were added (see `Flow flags`_)
 
 .. list-table:: Memories
    :header-rows: 1
@@ -200,7 +200,9 @@ Flow f has one entry, in flow-table macro f[0] at address f[11:1].
      - class queue of the chain
    * - [38:29]
      - count
-     - packets linked since the chain began, saturating at 1,023, and 0 when the chain is empty
+     - packets queued since the flow's last epoch bump or the table initializer, saturating at 1,023. It is 0 after
+       the initializer and after each bump until the flow's next packet is queued, because packets that leave do not
+       lower it.
 
 Cell flags
 ----------
@@ -243,19 +245,21 @@ Flow flags
 ----------
 
 Each flow has one queued flag in flops, 4,096 in all, in ``queued_flows``. It is set when the enqueue queues a
-packet of the flow, and cleared when the dequeue sends a packet of the flow whose newest flag is set. A packet that
-the dequeue skips, or that the walker takes, leaves the flag as it is. The set is held in a register for one cycle
+packet of the flow, and cleared when the dequeue sends a packet of the flow whose newest flag is set, or skips such a
+packet that only the presented register covers. A packet that the walker takes, or that the dequeue skips because a
+verdict register covers it, leaves the flag as it is. The set is held in a register for one cycle
 after the queuing, like the cell flag writes, and the enqueue's read takes it as done. When the held set and a clear
 fall in one cycle, the set wins, because the queued packet is the flow's newest.
 
 The enqueue reads the flag to choose a packet's class (see `Queuing order and class choice`_). A single 4096:1 read
-does not fit in the cycle, so the group of 64 flags of a packet's flow is registered when the packet leaves the
-packet record, kept up to date with later sets and clears, and the descriptor stage picks the packet's flag from it.
-The group is selected by a one-hot register of 64 flops beside the flags, loaded when a packet enters the record and
-equal to the decoded group of the record's flow. Decoded from the record's own flow index, the select reached the
-4,096 multiplexer inputs through five buffer stages and set the slowest path of the block (-95.9 ps at SS at
-sign-off, ``u_enqueue.record[96]`` to ``u_queued_flows.held_word[31]``). An assertion in ``queued_flows`` checks the
-copy after each load.
+does not fit in the cycle, so the group of 64 flags of a packet's flow is registered when the packet enters the
+descriptor stage, kept up to date with later sets and clears, and the descriptor stage picks the packet's flag from
+it. The group is selected by a one-hot register of 64 flops beside the flags. It equals the decoded group of the next
+packet to enter the descriptor stage, the waiting slot's packet if there is one and the record's packet otherwise, and
+it is loaded when that packet changes. Decoded from the record's own flow index, the select reached the 4,096
+multiplexer inputs through five buffer stages and set the slowest path of the block (-95.9 ps at SS at sign-off,
+``u_enqueue.record[96]`` to ``u_queued_flows.held_word[31]``). An assertion in ``queued_flows`` checks the copy after
+each load.
 
 The queued and newest flags are not reset. A flow's flag is read only when its entry's count is not 0, which takes a
 queuing of the flow after the table initializer, and that queuing sets the flag. A cell's newest flag is read only
@@ -331,7 +335,8 @@ from a flop. It is high in cycle t+1 when the table initializer has finished and
 place. The write stage takes one cell per cycle from the head of the buffer.
 
 For the first cell of a packet the enqueue takes ``in_flow`` and ``in_class``, and it ignores these fields on the
-later cells. A packet then passes through three stages, each of which holds one packet.
+later cells. A packet then passes through the stages below, each of which holds one packet. It passes the waiting
+slot only when the descriptor stage does not take it from the record in time.
 
 .. list-table::
    :header-rows: 1
@@ -340,28 +345,40 @@ later cells. A packet then passes through three stages, each of which holds one 
    * - Stage
      - Work
    * - packet record
-     - Collects the packet while it is received, and keeps it once it has closed until the descriptor stage is free.
+     - Collects the packet while it is received, and keeps it once it has closed until the descriptor stage takes it
+       or the next packet enters the record.
+   * - waiting slot
+     - Keeps a closed packet that left the record for the next packet until the descriptor stage takes it. The
+       descriptor stage takes this packet before the record's packet.
    * - descriptor stage
      - Waits for the flow entry, writes the descriptor and chooses the class.
    * - queue stage
      - Waits for the packet's link words, then queues the packet, or hands a dropped packet to the reclaim.
 
-The write stage starts a new packet only when the packet record is empty. When the later stages are held (mostly
-during a walk), the record stays occupied, the ingress buffer fills and ``in_ready`` falls.
+The write stage starts a packet of two cells or more when the packet record is empty, or when it holds a closed
+packet and the waiting slot is empty. The closed packet then moves on to the descriptor stage if that stage takes it
+in the same cycle, and to the waiting slot otherwise. The write stage decides this from registers alone, because the
+descriptor stage's move waits for the flow-table grant, which comes too late for the bank write enables. At two-cell
+packets each stage must pass a packet in every second cycle, so the waiting slot absorbs the cycles in which a later
+stage waits, and the ingress keeps its rate. A one-cell packet waits for an empty record, so one-cell packets reach
+the descriptor stage at one every two cycles. When the later stages are held (mostly during a walk), the waiting slot
+and the record fill, the ingress buffer fills and ``in_ready`` falls.
 
 Flow entry
   A packet takes its flow entry from the first of these sources that applies:
 
   1. the walker's epoch bump of the packet's flow, in the cycle in which the bump is written,
-  2. the youngest older packet of the same flow that the descriptor or queue stage still holds, in the cycle in which
-     that packet leaves the queue stage (the entry that it wrote if it was queued, its own copy if it was dropped),
+  2. the youngest older packet of the same flow that the packet record, the waiting slot, the descriptor stage or the
+     queue stage still holds, in the cycle in which that packet leaves the queue stage (the entry that it wrote if it
+     was queued, its own copy if it was dropped),
   3. the last-flow register, which holds the entry that the last queued packet wrote,
-  4. a read of the flow table, requested with the first cell's write and repeated from the packet record, or from
-     the descriptor stage, until it is granted.
+  4. a read of the flow table, requested with the first cell's write into an empty record, and otherwise made, and
+     repeated until it is granted, from the packet record, the waiting slot or the descriptor stage.
 
-  A read for the packet in the descriptor stage goes before a read for the packet record. On a flow-table macro the
-  enqueue's write goes before the read of a first cell, because the write's grant steers the queuing and must not
-  wait for the ingress head. A read that the record or the descriptor stage repeats goes before the write.
+  A read for the packet in the descriptor stage goes before a read for the waiting slot, and that goes before a read
+  for the packet record. On a flow-table macro the enqueue's write goes before the read of a first cell, because the
+  write's grant steers the queuing and must not wait for the ingress head. A read that the record, the waiting slot or
+  the descriptor stage repeats goes before the write.
 
 Bank choice
   The cell allocator offers two candidate cells each cycle, the registered lowest free addresses of two banks. It
@@ -394,18 +411,20 @@ Closing
   packet is the entry's tail if the entry's count is not 0, and the packet's own head cell otherwise. A packet whose
   entry waits for an older packet of its flow in the queue stage writes its descriptor without waiting, with that
   packet's head cell as its previous packet and that packet's epoch, and writes it again if that packet is dropped
-  instead of queued. In the cycle in which the packet moves on to the queue stage, the enqueue chooses its class from
-  the entry and the flow's queued flag (see `Queuing order and class choice`_). A packet that closes at its first
-  cell spends one cycle in the packet record, so that every packet enters the descriptor stage from the record.
+  instead of queued. If that packet is queued, this packet moves on to the queue stage in the same cycle, with the
+  entry that the queuing writes. In the cycle in which the packet moves on to the queue stage, the enqueue chooses its
+  class from the entry and the flow's queued flag (see `Queuing order and class choice`_). A packet that closes at its
+  first cell spends one cycle in the packet record, so that every packet enters the descriptor stage from the record
+  or the waiting slot.
 
 Queuing
-  In the queue stage the packet asks for its flow-table write once all its link words have been written. Each
-  packet's words carry a 2-bit tag in the request registers and the waiting-word entries, which tells when they have,
-  because the packets of all three stages can have words in flight. The request also waits while any verdict
-  register is in intake (two cycles for each verdict, which keeps a flow compare off the request), and, when the
-  packet's class is not empty, while both append entries of the bank of the class's tail packet are occupied. That
-  bank and the class are registered when the packet enters the queue stage, because only this stage's queuing moves
-  a class tail.
+  In the queue stage the packet asks for its flow-table write once all its link words have been written. Each packet's
+  words carry a 2-bit tag in the request registers and the waiting-word entries, which tells when they have. The
+  packets in the record, the waiting slot and the descriptor and queue stages can all have words in flight, and their
+  tags follow packet order, so no two of them share a tag. The request also waits while any verdict register is in
+  intake (two cycles for each verdict, which keeps a flow compare off the request), and, when the packet's class is
+  not empty, while both append entries of the bank of the class's tail packet are occupied. That bank and the class
+  are registered when the packet enters the queue stage, because only this stage's queuing moves a class tail.
 
   A packet is queued in exactly one cycle, the cycle in which its flow-table write is granted. It writes the entry
   {head, tail = its head cell, epoch, class, count + 1}, where the head changes only when the count was 0 and the
@@ -463,7 +482,9 @@ Check, cycle s+1
   with each other verdict register (by flow and epoch). A packet that matches is stale. A packet whose queued-head
   flag was already clear was taken by the walker. Both are skipped, and their head cell is not loaded into the egress
   (squash). Otherwise the head cell passes through the bank multiplexer into the egress, and if the packet's newest
-  flag was set, the dequeue clears its flow's queued flag in cycle s+2. No packet starts in the check cycle, even
+  flag was set, the dequeue clears its flow's queued flag in cycle s+2. It clears the flag in the same way for a
+  stale packet that it took and that only the presented register covers, because a presented verdict can be
+  withdrawn and then makes no bump (see `Queuing order and class choice`_). No packet starts in the check cycle, even
   after a skip. The class's next packet is the next-packet field [28:18] of the head cell's link word,
   which the select takes in this cycle, so the next packet can start in cycle s+2.
 
@@ -641,11 +662,11 @@ its epoch before its register is freed. A 4-bit epoch therefore does not wrap on
 Doom in the enqueue
 -------------------
 
-Each cycle the enqueue compares the flow of each packet that it holds with the presented register alone. These are
-the first cells in its ingress buffer, the packet record and the packets in the descriptor and queue stages. A packet
-that matches is doomed, and a doom is never undone. It is not queued, its remaining cells are discarded, and its
-written cells go to the reclaim. A packet that was already dropped for a malformed or overlong cell is not doomed
-again.
+Each cycle the enqueue compares the flow of each packet that it holds with the presented register alone. These are the
+first cells in its ingress buffer and the packets in the packet record, the waiting slot and the descriptor and queue
+stages. A packet that matches is doomed, and a doom is never undone. It is not queued, its remaining cells are
+discarded, and its written cells go to the reclaim. A packet that was already dropped for a malformed or overlong cell
+is not doomed again.
 
 A first cell is compared from the cycle after its acceptance. In its own acceptance cycle the presented register
 still holds the verdicts presented in the cycle before, and a first cell accepted in cycle h+1 after a handshake in
@@ -659,14 +680,14 @@ read is part of the chain that the walk starts from, and the walk takes it.
 The bump and the enqueue's copies
 ---------------------------------
 
-The walker's write of the bumped entry in cycle h+2 has top priority on the flow-table macro. In that cycle every
-copy of F's entry that the enqueue holds takes the written value. These are the last-flow register, the entries of
-the packets in the packet record and the descriptor and queue stages, and the entry that a first cell written in
-that cycle takes. When the packet in the descriptor stage is of F, the bump also re-arms its descriptor write and its
-class choice. Its descriptor is then written again from the bumped entry (new epoch, previous packet = its own head
-cell) before the packet can be queued, and the packet joins its ``in_class`` because the bumped chain is empty. This
-costs one descriptor write, and only when a bump meets a closing packet of its own flow. A packet of F whose first
-cell arrives after the handshake therefore gets the new epoch and starts a new chain, and it is sent.
+The walker's write of the bumped entry in cycle h+2 has top priority on the flow-table macro. In that cycle every copy
+of F's entry that the enqueue holds takes the written value. These are the last-flow register, the entries of the
+packets in the packet record, the waiting slot and the descriptor and queue stages, and the entry that a first cell
+written in that cycle takes. When the packet in the descriptor stage is of F, the bump also re-arms its descriptor
+write and its class choice. Its descriptor is then written again from the bumped entry (new epoch, previous packet =
+its own head cell) before the packet can be queued, and the packet joins its ``in_class`` because the bumped chain is
+empty. This costs one descriptor write, and only when a bump meets a closing packet of its own flow. A packet of F
+whose first cell arrives after the handshake therefore gets the new epoch and starts a new chain, and it is sent.
 
 Walk
 ----
@@ -760,9 +781,10 @@ boundaries.
 
 A packet joins its chain's class when the flow entry's count is not 0 and the flow's queued flag is set. Otherwise
 it joins its ``in_class``. The enqueue makes this choice in the cycle in which the packet leaves the descriptor stage,
-from the flag of that cycle. A packet is never queued with the chain's class after its chain's tail has left, with one
-exception that is harmless to the order: the tail can start to leave between the choice and the queuing, and then the
-packet still follows it in its class queue.
+from the flag of that cycle. A packet that leaves in the queuing cycle of an older packet of its flow joins that
+packet's class, because that packet is then the chain's queued tail. A packet is never queued with the chain's class
+after its chain's tail has left, with one exception that is harmless to the order: the tail can start to leave
+between the choice and the queuing, and then the packet still follows it in its class queue.
 
 The two kinds of flag keep the queued flag exact.
 
@@ -770,9 +792,13 @@ The two kinds of flag keep the queued flag exact.
   still queued, that packet takes the mark, so only the flow's newest queued packet carries it.
 * The dequeue clears the flow's queued flag when it sends a packet that carries the mark, which is the flow's last
   queued packet.
-* A packet that the dequeue skips, or that the walker takes, leaves the queued flag set. Every such packet is covered
-  by a verdict whose bump has set the entry's count to 0, so the flag is not consulted again until the chain's next
-  packet is queued and sets it anew.
+* A packet that the walker takes, or that the dequeue skips because a verdict register covers it, leaves the queued
+  flag set. Such a packet is covered by an accepted verdict whose bump sets the entry's count to 0, so the flag is not
+  consulted again until the chain's next packet is queued and sets it anew.
+* A packet that the dequeue skips because only the presented register covers it is treated like a sent packet, and
+  the dequeue clears the flow's queued flag if the packet carries the mark. A presented verdict can be withdrawn
+  before it is accepted and then makes no bump, so the entry keeps its count and class, and the flag must show that
+  the flow has nothing queued.
 * The flag is kept per flow, because a mark on a cell cannot name its flow (see `Flow flags`_).
 
 Three meetings of the enqueue and the dequeue are settled in the cycle in which they meet.
@@ -847,8 +873,9 @@ head's check cycle, so one-cell packets run at one packet per two cycles.
 A walk takes the descriptor in each cycle, reading in one cycle and writing in the next. While a walk runs, the
 dequeue starts no packet and the enqueue writes no descriptor, so no packet passes the descriptor stage. Packets
 already leaving finish, packets past the descriptor stage can still be queued, and the ingress goes on until the
-packet record holds a closed packet and the ingress buffer is full. A walk of n packets therefore holds the packet
-boundaries for 2n cycles, and this is the contended case. A verdict's intake takes 2 cycles on one flow-table macro.
+waiting slot and the packet record hold closed packets and the ingress buffer is full. A walk of n packets therefore
+holds the packet boundaries for 2n cycles, and this is the contended case. A verdict's intake takes 2 cycles on one
+flow-table macro.
 
 .. list-table:: Fixed priorities, highest first
    :header-rows: 1
@@ -859,8 +886,8 @@ boundaries for 2n cycles, and this is the contended case. A verdict's intake tak
    * - Descriptor
      - walker hop, dequeue start read, enqueue descriptor write
    * - Flow table (each)
-     - walker intake (read and write), table initializer, enqueue read repeated by the record or descriptor stage,
-       enqueue write, enqueue read of a first cell
+     - walker intake (read and write), table initializer, enqueue read repeated by the descriptor stage, the waiting
+       slot or the record, enqueue write, enqueue read of a first cell
    * - Data bank
      - dequeue read, enqueue write (the enqueue avoids the bank that the dequeue reads)
    * - Link macro
@@ -1136,9 +1163,14 @@ Outline
 -------
 
 The outline is a rectangle 1.5 times as tall as it is wide, sized for 52% utilization at the first placement. The
-floorplan step adds up the cell and macro areas of the synthesized netlist and derives the outline from them. The
-figures below come from the synthesis of the RTL of commit 346c00a at ``BANKS`` = 8, which gives 99,683 cells with
-11,258 um2 of cell area. The macro sizes are those of the kit's LEF views.
+floorplan step first swaps every flop for its scan flop, so it sizes the outline from the netlist as it is placed.
+It then adds up the cell and macro areas of that netlist, derives the outline from them and prints the starting
+utilization. The figures below come from the synthesis of the present RTL at ``BANKS`` = 8, which gives 100,628
+cells with 17,118 flops. The macro sizes are those of the kit's LEF views.
+
+Synthesis maps every flop to a DFFHQN cell of 1.08 x 0.27 um, and its SDFH scan flop is 1.35 x 0.27 um, 0.0729 um2
+larger. The 17,118 scan flops therefore add 1,248 um2, and the cells take 12,575 um2 as placed against 11,327 um2 as
+synthesized.
 
 .. list-table::
    :header-rows: 1
@@ -1165,11 +1197,12 @@ figures below come from the synthesis of the RTL of commit 346c00a at ``BANKS`` 
      -
      - 35,313.9
 
-The core holds 11,258 + 35,314 = 46,572 um2 of cells and macros, so at 52% it needs 46,572 / 0.52 = 89,562 um2.
+The core holds 12,575 + 35,314 = 47,889 um2 of cells and macros, so at 52% it needs 47,889 / 0.52 = 92,094 um2. The
+taps and end caps that the floorplan adds are not counted.
 
 The core sits inside a margin m = 2.16 um on each side. The die is 1.5 times as tall as it is wide when the core
 height is 1.5 W + m for a core width W, because the die is then W + 2m wide and 1.5 (W + 2m) tall. W therefore
-solves 1.5 x W x W + m x W = 89,562 um2, which gives W = 243.63 um and a core height of about 367.6 um. The width is
+solves 1.5 x W x W + m x W = 92,094 um2, which gives W = 247.06 um and a core height of about 372.76 um. The width is
 then rounded to the placement site (0.054 um), and the height to the nearest multiple of 2.16 um. That step is a whole
 number of rows (0.270 um) and of the macro placement grid in y (0.048 um), and the margin has the same value, so the
 core's edges lie on both grids.
@@ -1182,35 +1215,39 @@ core's edges lie on both grids.
      - Width
      - Height
    * - core
-     - 243.648 um (4,512 sites)
-     - 367.200 um (1,360 rows)
+     - 247.050 um (4,575 sites)
+     - 373.680 um (1,384 rows)
    * - die, with the 2.16 um margin
-     - 247.968 um
-     - 371.520 um
+     - 251.370 um
+     - 378.000 um
 
-The core is 89,467 um2, and the cells and macros fill 46,572 / 89,467 = 52.1% of it. Rounding the height to the grid
-leaves the die 371.520 / 247.968 = 1.498 times as tall as wide, and the die area is 92,125 um2. At 6 banks the same derivation is applied to the
-areas of that netlist.
+The core is 92,318 um2, and the cells and macros fill 47,889 / 92,318 = 51.9% of it (51.87%). Rounding the height
+to the grid leaves the die 378.000 / 251.370 = 1.504 times as tall as wide, and the die area is 95,018 um2. The two
+roundings can move the starting utilization by at most 0.52 x (0.027 / W + (1.08 + 1.5 x 0.027) / H) for a core of
+W by H, which is 0.16 points at this size, and the floorplan check fails outside 52% by more than that. At 6 banks
+the same derivation is applied to the areas of that netlist.
 
 Macro arrangement
 -----------------
 
 The data flows west to east, and the arrangement follows it.
 
-* The data macros stand in two rows of four along the south and north edges. Each row has two mirrored pairs whose pin
-  edges face a shared channel.
+* The data macros stand in two rows of four along the south and north edges. Each row has two mirrored pairs, an MY
+  macro beside an R0 macro, whose pin edges face a shared pin channel.
 * The middle band carries the datapath, with the ingress registers at the west edge and the bank multiplexer and
   egress registers at the east edge.
 * The three table macros stand upright in the west half of the middle band. The two flow-table macros face each
-  other across the table logic, and the descriptor macro faces the walker, with the verdict registers near the north
-  edge.
-* The link macros stand in two rows of four at the middle of the band, between the two data pair channels, beside the
-  dequeue, so the link-chase loop is short.
+  other across the table logic, and the descriptor macro faces the walker in front of the link macros.
+* The link macros stand in two columns of four, 19.6 um apart, which face each other across the dequeue just west of
+  the mouth of the east pin channels, so the link-chase loop is short.
 
-The macro pins sit on the left edge of an unflipped macro. Each data macro has its address and control pins in the top
-5 um of its pin edge (``addr_in`` at 79.4 to 80.5 um of 84.0 um). The south row is therefore placed unflipped (R0 and
-MY) and the north row flipped (MX and R180), so that the address pins of all eight banks face the middle band and the
-link-chase loop. R180 is MX and MY together, and no macro is turned by 90 degrees.
+The macro pins sit on the left edge of an unflipped macro, so an MY macro has them on its right edge. The floorplan
+chooses a data macro's orientation only to turn the pin edges of each pair toward their channel, so the north row
+takes the same orientations as the south row, MY and R0. No macro is flipped about the horizontal axis or turned by
+90 degrees. Each data macro has its address and control pins in the top 5 um of its pin edge (``addr_in`` at 79.4 to
+80.5 um of 84.0 um). In the south row these pins face the middle band, and in the north row they lie at the north end
+of the pin channels, about 80 um from the band. The floorplan takes the macros in the name order of their instances,
+which gives the banks below.
 
 .. list-table:: Macro placement (lower-left corner in die coordinates, about)
    :header-rows: 1
@@ -1221,53 +1258,57 @@ link-chase loop. R180 is MX and MY together, and no macro is turned by 90 degree
      - x (um)
      - y (um)
      - Pins face
-   * - banks 0 and 2, data
+   * - banks 6 and 0, data
      - MY
-     - 45.4, 139.3
+     - 2.2, 127.8
      - 2.2
-     - east channel
-   * - banks 1 and 3, data
+     - the channel east of it
+   * - banks 7 and 1, data
      - R0
-     - 89.4, 183.4
+     - 90.2, 215.9
      - 2.2
-     - west channel
-   * - banks 4 and 6, data
-     - R180
-     - 45.4, 139.3
-     - 268.1
-     - east channel
-   * - banks 5 and 7, data
-     - MX
-     - 89.4, 183.4
-     - 268.1
-     - west channel
+     - the channel west of it
+   * - banks 2 and 4, data
+     - MY
+     - 2.2, 127.8
+     - 291.6
+     - the channel east of it
+   * - banks 3 and 5, data
+     - R0
+     - 90.2, 215.9
+     - 291.6
+     - the channel west of it
    * - flow table 0
      - MY
-     - 15.7
-     - 93.8
+     - 37.3
+     - 105.6
      - table logic
    * - flow table 1
      - R0
-     - 56.8
-     - 93.8
+     - 69.6
+     - 105.6
      - table logic
    * - descriptor
      - MY
-     - 84.7
-     - 93.8
+     - 94.3
+     - 105.6
      - walker
-   * - link macros, two rows of four
-     - MY and R0 in pairs
-     - 121 to 184
-     - 130.4 and 180.0
-     - dequeue channels
+   * - links of banks 6, 7, 0 and 1
+     - MY
+     - 122.6
+     - 94.3, 143.4, 192.4, 241.5
+     - dequeue
+   * - links of banks 2, 3, 4 and 5
+     - R0
+     - 150.6
+     - 94.3, 143.4, 192.4, 241.5
+     - dequeue
 
-Each macro has a halo of 3.78 um (14 rows). The middle band between the data rows is 349.92 - 2 x 84.0 = 181.92 um
-tall. The 166.6 um table macros leave 15.32 um, which holds the four halos stacked across the band
-(4 x 3.78 = 15.12 um) with 0.20 um to spare. The channels between the pin edges of a data pair are 10.8 um wide, made
-of the two halos and a 3.24 um soft blockage that keeps ordinary cells out of the pin access. The macros are placed on
-the placement grid, and the trial placement confirms or replaces this arrangement from the congestion map and the
-worst paths.
+Each macro has a halo of 2.16 um on its east and west sides and 1.08 um on its north and south sides, under which
+the rows are cut. The middle band between the data rows is 289.44 - 84.0 = 205.44 um tall, and the 166.6 um table
+macros stand at its middle. The pin channel between the pin edges of a data pair is about 54.8 um wide. Along each pin
+edge, outside the halo, a soft blockage 4.32 um wide keeps ordinary cells out of the pin access. The macros are
+placed on the placement site across and on the M4 tracks upward, so their pins meet the tracks.
 
 Pins
 ----
@@ -1299,15 +1340,50 @@ Pins
 
 Pins are placed in the order of the pin order file (flow/pin_order.txt), which lists each edge's ports and buses
 from its south or west end, and the floorplan stops on a port that the file misses or puts on another edge. The west
-and east pins lie along the middle band next to the ingress and egress registers, where 295 pins on M4 over 182 um
-leave about 0.6 um per pin. The verdict pins lie above the walker. The south pins cross the south data row on M5,
+and east pins lie along the middle band next to the ingress and egress registers, where 295 pins on M4 over 203 um
+leave about 0.7 um per pin. The verdict pins lie above the walker. The south pins cross the south data row on M5,
 which the macros do not block.
 
 Power
 -----
 
-The standard-cell rails are on M1. The power grid has its straps on M8 and M9, connected to the rails by stacked vias.
-A macro grid over each SRAM ties the macro's M4 power pins up to the straps. Signals route on M1 to M7 only.
+The power grid has its straps on M8 and M9 only, and no supply strap lies on M3 to M7, which carry the signals. The
+standard-cell rails are on M1 and M2, along the rows. M9 runs upward, so it is the grid layer that crosses the rails
+and the SRAMs' M4 supply pins, and stacks of vias tie them to it. M8 runs across and joins the M9 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 14 18 36
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of each net (um)
+     - Connection
+   * - M1, M2
+     - across
+     - 0.018
+     - 0.54
+     - rails of the rows
+   * - M9
+     - upward
+     - 1.6
+     - 8.64
+     - the block supply pins, with a stack from M2 at each crossing of a rail of its net and from M4 at each
+       crossing of an SRAM supply pin of its net
+   * - M8
+     - across
+     - 0.144
+     - 10.8
+     - a V8 array at each crossing of an M9 strap of its net
+
+The ``VDD`` and ``VSS`` straps on M9 stand 4.32 um apart, center to center. Each stack is held to two cuts across on
+every via layer (V5 takes one), at a cut pitch of 0.114 um, which also keeps the V6, V7 and V8 cuts apart as the kit's
+rules require. Its landing pads on M3 to M8 are therefore only 0.13 to 0.19 um wide. With their spacing, the stacks
+under the two M9 straps of a pitch block 4% to 6% of the tracks of M3, M5 and M7, and short pieces of the M4 and M6
+tracks over the rails. The pitch of 8.64 um leaves 7.04 um between two M9 straps of one net, less than the 8.36 um
+width of a link macro, so both nets cross every SRAM. An M8 strap lies in the gap between two rails, since one over a
+rail would block that rail's stacks to M9, and that gap limits it to 0.144 um. The M8 straps stop at the SRAMs.
 
 The macros draw 8 x 4 mW + 3 x 2.5 mW + 8 x 1 mW = 47.5 mW. Static IR drop must stay within 3% per rail, which is
 18.9 mV at 0.63 V. The block is signed off flat as one level, so this whole share belongs to it.

@@ -1450,8 +1450,9 @@ Protocol models
 ===============
 
 The purge protocol was model-checked in Murphi before the RTL of the enqueue, dequeue and walker was written, and the
-models have since been brought to the protocol as built. They run at the smallest sizes at which the requests
-collide.
+models have since been brought to the protocol as built, except for two later changes of the closing pipeline: the
+waiting slot behind the packet record, and the follow of an older packet of the flow in its queuing cycle. They run
+at the smallest sizes at which the requests collide.
 
 .. list-table::
    :header-rows: 1

@@ -411,3 +411,33 @@ Every figure rests on the SRAMs' typical-only views and is an estimate.
      - not routed
      - 16,343 um2 of cells, 57.8%
      - closure_clock_pins.rst
+   * - Ingress mend, first form
+     - not kept, flow of d38bc72
+     - placed, repair_design only
+     - -618
+     - -1,022.6
+     - not timed
+     - not read
+     - not routed
+     - 13,789 um2 of cells, 54% by report_design_area
+     - faults_grid_outline.rst
+   * - Ingress mend, register-only form
+     - not kept, flow of d38bc72
+     - placed, repair_design only
+     - -328
+     - -333.6
+     - not timed
+     - not read
+     - not routed
+     - 13,771 um2 of cells, 53.6% by the floorplan check
+     - faults_grid_outline.rst
+   * - Ingress mend with the waiting slot
+     - 688e2ed, flow of d38bc72
+     - placed, repair_design only
+     - -359
+     - -147.1
+     - not timed
+     - not read
+     - not routed
+     - 13,818 um2 of cells, 53% by report_design_area
+     - faults_grid_outline.rst

@@ -8,107 +8,114 @@ built in ASAP7 at 800 MHz, with an AHB-Lite port at 400 MHz for configuration an
 
 <img src="runs/closure_route_patch.png" width="240" alt="Routed queue manager">
 
-The picture is the routed and filled layout of the signed-off finish (runs/closure_route_patch.rst, RTL of commit
-666d6cf, flow of commit 70322fc): data macros in the four corners and beside the middle band, the flow-table
-and descriptor macros upright in the middle band, ingress on the west edge and egress on the east edge.
+The picture is the routed and filled layout of the last signed-off finish (runs/closure_route_patch.rst, RTL of
+commit 666d6cf, flow of commit 70322fc): data macros in the four corners and beside the middle band, the flow-table
+and descriptor macros upright in the middle band, ingress on the west edge and egress on the east edge. The present
+RTL and flow no longer build that layout.
 
 ## Targets and results
 
-Each figure names its run. Unless the row says otherwise, the figures come from the signed-off finish: the RTL of
-commit 666d6cf through the flow of commit 70322fc, and `signoff run signoff/queue_manager.toml --record` from the
-checkout of commit be758ba, which ended SIGNOFF PASS with 28 checks passed (runs/closure_route_patch.rst,
-runs/signoff.csv). The build folder started empty for the chain restart of runs/chain_restart.rst, and later
-`make` runs went on in the same folder, each from the first stage whose inputs had changed. The frozen design is
-signed off. The clock report still misses its own clk skew and insertion targets (signoff/pending), and the
-kit-update ECO has not been routed.
+The RTL and the flow of this commit have changed since the last signed-off finish. The RTL mends two faults seen at
+the ports (runs/faults_grid_outline.rst), and the flow builds its power grid on M8 and M9 only and sizes the outline
+from the netlist as it is placed. That design has been synthesized and placed, but its layout run through sign-off
+has not been made, so it is not signed off. The layout rows below therefore come from the last signed-off finish:
+the RTL of commit 666d6cf through the flow of commit 70322fc, and `signoff run signoff/queue_manager.toml --record`
+from the checkout of commit be758ba, which ended SIGNOFF PASS with 28 checks passed (runs/closure_route_patch.rst,
+runs/signoff.csv). The function rows come from the sign-off bench of the present RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk | 800 MHz at SS, 0.63 V, 100 C, 5% OCV | met: setup +11.2 ps at SS, +87.3 ps at TT, +124.2 ps at FF (-95.9 ps at the sign-off of RTL 346c00a) | runs/closure_route_patch.rst |
-| Hold | met at every corner | met: +10.1 ps at SS, +10.4 ps at TT, +9.5 ps at FF (-18.6 ps at SS at the sign-off of RTL 346c00a) | runs/closure_route_patch.rst |
-| Port-register window | within 62.5 ps of the mean arrival | met (clocks check) | runs/closure_route_patch.rst |
-| Clock slew | at most 60 ps at TT | met (clocks check); 213.6 ps on 2 register clock pins in the previous closure run | runs/closure_route_patch.rst |
-| Signal slew | at most 0.32 ns | met (1,138 pins over at the sign-off of RTL 346c00a) | runs/closure_route_patch.rst |
-| clk skew and insertion (clock report) | skew 62.5 ps, insertion 375 ps | skew 249.2 ps and mean insertion 440.9 ps at SS; 149.4 ps and 272.2 ps at FF | runs/closure_route_patch.rst |
-| Ingress rate | 1 cell per cycle, uncontended | 1.0000 | sign-off bench of this run |
-| Egress rate | 1 cell per cycle, uncontended | 1.0000 | sign-off bench of this run |
-| Walk | 1 hop every 2 cycles | 2.0 cycles per hop | sign-off bench of this run |
-| Verdict effect | within 4 cycles | 2 cycles | sign-off bench of this run |
-| Coverage | 90% of lines and branches | 100% of lines (1,082) and branches (449); 1 of 573 points left out with its reason | sign-off coverage check of this run |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%), and 18 of 20 in control logic (90%) | sign-off mutants check of this run |
-| Outline | 1.5 times as tall as wide, 52% | 247.914 x 371.520 um die, 56.3% | this run |
-| Instances | about 100,000 plus 19 macros (first estimate 50,000) | 99,918 cells after synthesis, 113,450 placed, with 19 macros | this run |
-| SLVT share | at most 25% | 4.3% of the routed cells (4,850 of 113,556) | clock report of this run |
-| Signal layers | M1 to M7, grid on M8 and M9 | routed on M2 to M7; routing check 0 violations after the routing patch of one net; grid check passes | this run |
-| Power and static IR drop | within 3% per rail | 127.2 mW at TT on the workload run; static drop 1.93% on VDD and 2.38% on VSS (estimates) | sign-off power and ir checks of this run |
-| Scan | full scan, chains per clock | 8 chains flush on the final netlist of this run | `make scan_flush` on this run's finish |
+| clk | 800 MHz at SS, 0.63 V, 100 C, 5% OCV | last finish: setup +11.2 ps at SS, +87.3 ps at TT, +124.2 ps at FF; present RTL and flow: -359.1 ps after placement (TNS -147.1 ns), before the clock tree and timing repair, against -264.2 ps for the RTL of 666d6cf placed with the same flow | runs/closure_route_patch.rst, runs/faults_grid_outline.rst |
+| Hold | met at every corner | last finish: +10.1 ps at SS, +10.4 ps at TT, +9.5 ps at FF | runs/closure_route_patch.rst |
+| Port-register window | within 62.5 ps of the mean arrival | last finish: met (clocks check) | runs/closure_route_patch.rst |
+| Clock slew | at most 60 ps at TT | last finish: met (clocks check) | runs/closure_route_patch.rst |
+| Signal slew | at most 0.32 ns | last finish: met | runs/closure_route_patch.rst |
+| clk skew and insertion (clock report) | skew 62.5 ps, insertion 375 ps | last finish: skew 249.2 ps and mean insertion 440.9 ps at SS; 149.4 ps and 272.2 ps at FF | runs/closure_route_patch.rst |
+| Ingress rate | 1 cell per cycle, uncontended | 1.0000 in the workload run; `in_ready` high in every cycle of the `ingress_rate` windows at 6, 7 and 8 banks, and one-cell packets at 0.5000 | sign-off bench and assertion runs of the present RTL |
+| Egress rate | 1 cell per cycle, uncontended | 1.0000 | sign-off bench of the present RTL |
+| Walk | 1 hop every 2 cycles | 2.0 cycles per hop | sign-off bench of the present RTL |
+| Verdict effect | within 4 cycles | 2 cycles | sign-off bench of the present RTL |
+| Coverage | 90% of lines and branches | 100% of lines (1,138) and branches (469); 1 of 602 points left out with its reason | sign-off coverage check of the present RTL |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 (86.7%), and 18 of 20 in control logic (90%) | sign-off mutants check of the present RTL |
+| Outline | 1.5 times as tall as wide, 52% at the start | present RTL and flow: 251.370 x 378.000 um die, 51.87% at the start with the scan flops; last finish: 247.914 x 371.520 um, about 53.4% at the start, because its flow swapped in the scan flops after sizing | runs/faults_grid_outline.rst |
+| Instances | about 100,000 plus 19 macros (first estimate 50,000) | present RTL: 100,628 cells after synthesis, with 19 macros; last finish: 113,450 placed | runs/faults_grid_outline.rst |
+| SLVT share | at most 25% | last finish: 4.3% of the routed cells | runs/closure_route_patch.rst |
+| Signal layers | M1 to M7, grid on M8 and M9 | present flow: supply straps on M8 and M9 only, which the floorplan check reads from the placed database; last finish: missed, with supply straps on M5, M6 and M7 as well | runs/faults_grid_outline.rst |
+| Power and static IR drop | within 3% per rail | last finish, on its grid with straps on M5 to M9: 127.2 mW at TT, static drop 1.93% on VDD and 2.38% on VSS (estimates); the present grid is not measured by sign-off yet | runs/closure_route_patch.rst |
+| Scan | full scan, chains per clock | present flow: 8 chains (floorplan check); last finish: 8 chains flush on the final netlist | runs/closure_route_patch.rst |
 
 Timing figures rest on the SRAMs' typical-only views, derated by 10%, and are estimates.
 
 ## What is closed and what is open
 
 Closed:
-- The specification, the interface and the review table (doc/), in line with the RTL of commit 666d6cf.
+- The specification, the interface and the review table (doc/), in line with the present RTL.
 - Two Murphi models of the purge protocol pass (`make model`, model/README.rst), and each of their counterexamples
-  is a directed case of the testbench's cases run.
-- The whole RTL at full size with `BANKS` = 8 (8 data, 8 link and 3 table macros). All testbench runs pass,
-  coverage reaches its bars, and coverage and mutants run in CI.
-- The four-state check after reset, the unit tests of the small units, and the scan flush of the 8 chains on the
-  final netlist.
-- The flow from synthesis to a routed, filled design and its GDS, in `make signoff`.
-- Setup, hold, signal slew and clock slew at sign-off, in both modes at SS, TT and FF: +11.2 ps of setup and +9.5 ps
-  of hold at the worst corners, after two routed repairs on extracted wires and a Vt stage
-  (runs/closure_clock_pins.rst, runs/closure_route_patch.rst).
-- SIGNOFF PASS of the frozen design, 28 checks in both modes at SS, TT and FF, after a scripted routing patch
-  that moved one via at the last two M1 spacing markers (`make route_patch`, runs/closure_route_patch.rst).
-- The hand-off views written from the signed-off frozen finish and read back, all 10 of them (`make handoff`
-  with `HANDOFF_DESIGN=build/qm/final.odb` and the kit's own extraction rules, runs/closure_route_patch.rst); not yet
-  from the ECO.
+  is a directed case of the testbench's cases run. They were not run again on the present RTL, and they hold neither
+  the closing pipeline's follow of an older packet of the flow nor the waiting slot.
+- The whole RTL at full size with `BANKS` = 8 (8 data, 8 link and 3 table macros), with coverage and mutants in CI.
+- The withdrawn-verdict fault: a verdict withdrawn before it is accepted no longer leaves a flow, or then another
+  flow, with a stale class (`withdrawn_verdict`, at 6, 7 and 8 banks with the RTL's assertions).
+- The ingress-rate fault: a wait of a later stage of the closing pipeline no longer costs an ingress cycle, at 6,
+  7 and 8 banks (`ingress_rate`). A waiting slot behind the packet record takes a closed packet that the descriptor
+  stage cannot take yet, and the write stage decides from registers when to start a packet.
+- The four-state check after reset and the unit tests of the small units.
+- The power grid on M8 and M9 only, and the outline sized from the netlist as it is placed, each held by the
+  floorplan check and shown failing on the old grid and outline (`make check_floorplan_cases`).
+- For the RTL of commit 666d6cf: SIGNOFF PASS with 28 checks in both modes at SS, TT and FF, the scan flush of its
+  final netlist, and its 10 hand-off views written and read back (runs/closure_route_patch.rst). That layout had
+  supply straps on M5 to M7 and started at about 53.4%.
 
 ## RTL freeze
 
-The RTL is frozen at commit 346c00a, with `BANKS` = 8. At 52% starting utilization and a ratio of 1.5, the die is
-247.968 um wide and 371.520 um tall, 92,125 um2 (doc/specification.rst, Outline). The floorplan derives the width
-from the synthesized area, so the RTL of commit 666d6cf gives 247.914 um. From here on an RTL change needs a
-reason from a report, a review or a failing test.
-
-Commit 666d6cf changed the RTL for timing, each change citing its report line (doc/design_review.rst, Timing changes
-at closure). The flag read of `queued_flows` takes a one-hot group select of 64 flops, loaded with the packet
-record, because the record's flow index set the worst path at sign-off. The egress places sit behind one gate opened
-by a registered condition, and `eg_ready` steers only their hold multiplexers, because it reached two gate enables.
-All testbench runs, coverage and mutants pass on it. With the append-pair and open-egress cases added to the cases and review runs, mutants reach 27 of 30 and 18 of 20 in control logic (`make bench`). The five survivors are explained in signoff/queue_manager.toml: two change nothing at the ports, and three change only what the specification leaves free (the AHB answer in the first ten hclk cycles after a reset, and one cycle of latency through an empty buffer).
+The RTL was frozen at commit 346c00a, with `BANKS` = 8, and changed at commit 666d6cf for timing, each change citing
+its report line (doc/design_review.rst, Timing changes at closure). The present RTL changes it again for the two
+faults of doc/design_review.rst, Faults of the signed-off RTL. The outline returns to the limits at the next freeze,
+at the size that the floorplan derives from the netlist as it is placed. From here on an RTL change needs a reason
+from a report, a review or a failing test.
 
 Open (each is in signoff/pending or runs/):
-- The router's last pass counts no marker where its own rule check finds the two M1 spacing markers that the
-  routing patch removes (runs/closure_route_patch.rst). The cause of that gap is not traced.
+- Timing of the present RTL: the waiting slot keeps the bank write enables off the flow-table grant. Its placement
+  reads -359.1 ps, worst on the reclaim's path into the cell allocator as on the RTL of 666d6cf (-264.2 ps), with
+  the record's paths into the link macros and the descriptor stage new at -241 ps (runs/faults_grid_outline.rst).
+  The clock tree and repair stages have not run on it.
+- The layout run of the present RTL, grid and outline: the clock tree, routing, the routed repairs, the finish,
+  sign-off, the scan flush, the kit-update ECO and the hand-off views. The chain takes about ten hours on this
+  machine, longer than one working session, and `make` restarts it from the first stage whose inputs changed.
+- The routing patch of the last finish moved one via at two M1 spacing markers. Its edits belong to that layout, so
+  they stay in flow/route_patch_rtl_666d6cf.txt, with the markers-only case tests/cases/route_patch_markers_only.txt,
+  and run at commit 1a7ac54, where they are flow/route_patch.txt. The present flow's list is empty. The router's last
+  pass counted no marker where its own rule check found those two, and the cause of that gap is not traced.
 - The sign-off record check has only written runs/signoff.csv so far. A sign-off run without `--record` compares it.
-- The clock report's own targets: clk skew 249.2 ps against 62.5 ps and mean insertion 440.9 ps against 375 ps at
-  SS, on the last sign-off run's finish. The tree stage builds the register trees with the clock gates and SRAM
-  clock pins off the net and taps them in through buffers of their own, and the gated branches arrive late. Three
-  ways of tapping them in were tried (runs/closure_clock_tree.rst), and SLVT clock buffers took 59 ps off the mean
-  arrival on the placement estimate (runs/closure_routed.rst); the flow keeps LVT buffers.
-- The kit-update ECO. Its start and repair stages ran again from the signed-off finish, with the same figures as
-  from the previous one: the kit update costs 33.6 ps of setup and 2.4 ps of hold, and the repair replaced all
-  25,411 banned instances and reached +10.2 ps of setup and +10.0 ps of hold on the estimate
-  (runs/closure_route_patch.rst). Its detailed route, the second repair and route pass, the routing patch, the
-  finish, the counts on the ECO database, its sign-off and its hand-off views have not run, and release 1.0 is not
-  marked. The detailed route needs about 32 GB and 90 minutes, and cannot run beside a sign-off run.
+- The clock report's own targets on the last finish: clk skew 249.2 ps against 62.5 ps and mean insertion 440.9 ps
+  against 375 ps at SS. The tree stage builds the register trees with the clock gates and SRAM clock pins off the
+  net and taps them in through buffers of their own, and the gated branches arrive late. Three ways of tapping them
+  in were tried (runs/closure_clock_tree.rst), and SLVT clock buffers took 59 ps off the mean arrival on the
+  placement estimate (runs/closure_routed.rst); the flow keeps LVT buffers.
+- The kit-update ECO: its start and repair ran on the last finish (runs/closure_route_patch.rst), and its route,
+  counts, sign-off and hand-off views have not run. Release 1.0 is not marked.
+- The M8 straps keep about 0.043 um from the via-stack pads against a rule of 0.04 um, which only the detailed
+  router and the DRC deck will judge.
 - The frozen flow's routed repairs do not stop on a detailed route that ends with violations: the first pass's
-  second route attempt ended with 1,891, which the second pass's route cleared (runs/closure_clock_pins.rst). The
-  ECO's second route pass now stops on any. flow/eco_routed.tcl also keeps its own copy of the access-point retry
-  that flow/route_detail.tcl holds for the ECO; changing it reruns both routed repairs.
-- The wire estimate reads 50 to 56 ps better than extraction at the worst endpoint (`make wire_correlation`,
+  second route attempt ended with 1,891 on the last finish, which the second pass's route cleared
+  (runs/closure_clock_pins.rst). The ECO's second route pass stops on any. flow/eco_routed.tcl also keeps its own
+  copy of the access-point retry that flow/route_detail.tcl holds for the ECO; changing it reruns both routed repairs.
+- The wire estimate read 50 to 56 ps better than extraction at the worst endpoint (`make wire_correlation`,
   runs/closure_extracted.rst); the routed repairs and the Vt stage, on extracted wires, take that gap.
-- The die is 247.914 um wide, one site less than the outline of the RTL freeze (247.968 um), because the floorplan
-  still derives the width from the synthesized area, which grew with the RTL change. The area goal holds.
 - The stages before detailed routing still pick the port budgets' reference register before their wire estimate.
 - The class choice needs 4,096 per-flow and 2,048 per-cell flags, and the design is about 100,000 cells against
   the estimate of 50,000 (doc/specification.rst, runs/queued_flow_placements.rst).
-- Five mutants survive (12, 17 and 26 of the whole draw, 94 and 103 of the control draw). No check that the
-  specification supports catches them; signoff/queue_manager.toml gives the reason for each.
+- Six mutants survive (12, 17, 26 and 27 of the whole draw, 94 and 103 of the control draw), so the whole draw is at
+  its bar of 26 of 30. signoff/queue_manager.toml gives the reason for each. Survivor 27, in the cell allocator, is
+  not explained by a proof or a test.
 - The resets runs fail on the RTL's assertion `head_pointers_agree` at 1 ns when they are run without the seed
   argument that sign-off passes (random start state); they pass as sign-off and CI run them.
-- CI takes 29 to 38 minutes against an aim of 20 (below).
+- The random run fails at 6 banks with seed 2 ("ingress still busy after 200000 cycles"): its last segment holds
+  `eg_ready` at 0%, and the check at rest waits for the ingress before it opens the egress, so the smaller buffer
+  fills. That is a gap of the testbench, and the random runs stay at 8 banks.
+- Sign-off allows at most 12 bench runs, so the bench takes a comma-separated list in `+test`, and the registers and
+  crossing runs, and the two review runs, each run as one.
+- CI takes 29 to 38 minutes against an aim of 20 (below), and the assertion runs now build the bench three times.
 
 ## Using the repository
 
@@ -118,7 +125,7 @@ Verilog, Rumur (for `make model`) and the ASAP7 kit under `$FLOW_HOME/platforms/
 | Command | What it does |
 |---|---|
 | `make -j 4 ci SIGNOFF_CORES=6` | the test command: lock, design, testbench, coverage and mutant checks, unit tests, the four-state check and its bad input, the assertion runs and their bad input, the flow through placement, the floorplan and scan check with its bad inputs, and the early constraint check, four jobs at a time |
-| `make assert`, `make assert-case` | the random and cases runs in Verilator with the RTL's assertions, and the same runs failing on an RTL file with a broken assertion |
+| `make assert`, `make assert-case` | the random and cases runs in Verilator with the RTL's assertions at 8 banks, and the `ingress_rate` and `withdrawn_verdict` runs at 6, 7 and 8 banks (the bench built with `QM_BANKS` defined to the count), and the same runs failing on an RTL file with a broken assertion |
 | `make wire_correlation`, `make wire_fit_case` | times the routed design on the placement, global-route and extracted wires and fits the layer RC to the extraction, and shows the fit failing on a truncated file |
 | `make kit_update`, `make count_banned_cases` | writes the kit update (banned cells, extraction rules and layer RC with the new capacitance) under the build folder, and shows the banned-cell count failing on the frozen database |
 | `make eco_kit`, `make signoff_eco` | builds the kit-update ECO from a copy of the frozen final database, in a replacement and repair pass and a second repair pass on the routed ECO's extracted wires, each routing its changed nets, then applies the routing patch of eco/route_patch.txt, and prints its banned and changed instance counts (eco/count_banned.tcl); runs the ECO's sign-off |
@@ -127,7 +134,7 @@ Verilog, Rumur (for `make model`) and the ASAP7 kit under `$FLOW_HOME/platforms/
 | `make signoff` | builds the frozen design to the GDS and runs every check of `signoff run signoff/queue_manager.toml`, the floorplan check, the clock report and the scan flush of the final netlist, then builds the kit-update ECO with its counts (`make eco_kit`), runs `signoff run signoff/queue_manager_eco.toml` on it and writes the hand-off views (`make handoff`); `SIGNOFF_FLAGS=--record` writes both levels' figures to runs/signoff.csv |
 | `make scan_flush`, `make scan_flush_case` | shifts a pattern through every scan chain of a database (`SCAN_DB`), and shows the flush failing on a broken chain |
 | `make handoff`, `make handoff_case` | writes the hand-off views (GDS, abstract LEF, netlist, SPEF at SS, TT and FF, the SDC of each mode, Liberty models at SS and FF) from `HANDOFF_DESIGN` and reads each back, and shows the read-back failing on a truncated model (doc/integration.rst) |
-| `make route_patch_case` | shows the routing patch failing on a list with a line that it cannot read, and on the frozen design's markers without their edits |
+| `make route_patch_case` | shows the routing patch failing on a list with a line that it cannot read (the markers-only case, tests/cases/route_patch_markers_only.txt, needs the layout of RTL 666d6cf and runs at commit 1a7ac54) |
 | `make pin_order_case` | shows the floorplan failing on a pin order file that misses a port and puts one on the wrong side |
 | `make bench` | `signoff run signoff/queue_manager.toml --only lock,design,bench,coverage,mutants` |
 

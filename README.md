@@ -115,7 +115,8 @@ Open (each is in signoff/pending or runs/):
   fills. That is a gap of the testbench, and the random runs stay at 8 banks.
 - Sign-off allows at most 12 bench runs, so the bench takes a comma-separated list in `+test`, and the registers and
   crossing runs, and the two review runs, each run as one.
-- CI takes 29 to 38 minutes against an aim of 20 (below), and the assertion runs now build the bench three times.
+- CI takes 29 to 50 minutes against an aim of 20 (below). `.ci/run` took 3,014 s for commit 8d28f3d in a clean clone,
+  beside a placement at four threads, and the assertion runs now build the bench three times.
 
 ## Using the repository
 

@@ -66,7 +66,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=buffer",
+      "+test=buffer,upper_heads",
       "+test=registers,crossing",
       "+test=resets +seed=9 +verilator+rand+reset+2",
       "+test=resets +seed=10 +verilator+rand+reset+2",

@@ -7,13 +7,13 @@ through it. The revised plan was reviewed a second time, and the protocol models
 the signed-off RTL were found by testbench runs. Each fault is listed below with its failing case, its severity, the
 fix that is now in the Queue Manager Specification, and the runs that cover it.
 
-The testbench runs are ``workload``, ``random`` (seeds 1 to 3), ``buffer``, ``registers``, ``resets``,
-``crossing``, ``review_a``, ``review_b``, ``cases``, ``ingress_rate`` and ``withdrawn_verdict``. You select one with
-``+test=NAME``, and a seed with ``+seed=N``. The reference model of the testbench checks the port rules of the Queue
-Manager Interface in each run, and each run ends with a check at rest that credits and transfers add up to the
-accepted cells. The messages model and the pipeline model are the Murphi models of the specification, section
-Protocol models. A finding is closed only when its runs pass. On the RTL of the commit that states this, every run
-passes. Both Murphi models pass.
+The testbench runs are ``workload``, ``random`` (seeds 1 to 3), ``buffer``, ``upper_heads``, ``registers``,
+``resets``, ``crossing``, ``review_a``, ``review_b``, ``cases``, ``ingress_rate`` and ``withdrawn_verdict``. You
+select one with ``+test=NAME``, and a seed with ``+seed=N``. The reference model of the testbench checks the port
+rules of the Queue Manager Interface in each run, and each run ends with a check at rest that credits and transfers
+add up to the accepted cells. The messages model and the pipeline model are the Murphi models of the specification,
+section Protocol models. A finding is closed only when its runs pass. On the RTL of the commit that states this,
+every run passes. Both Murphi models pass.
 
 Review of the plan
 ==================
@@ -138,7 +138,8 @@ Second review
      - high
      - A cell is credited only when it is freed. Through the reclaim-pending flags the reclaim frees each taken body
        at once, and the head cell follows when the dequeue passes it.
-     - ``cases`` (case 3, bodies freed while ``eg_ready`` is low)
+     - ``cases`` (case 3, bodies freed while ``eg_ready`` is low), ``upper_heads`` (purged heads above the kept
+       cells of every bank, bodies freed while ``eg_ready`` is low)
    * - 4. After a verdict the enqueue's last-flow register keeps the old epoch. The flow's next packet, which arrives
        after the verdict, is stamped with it and dropped as stale, and its flow-table write restores the old chain.
      - critical

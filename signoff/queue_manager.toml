@@ -103,11 +103,6 @@ reason = "the state register only ever holds the five named codes, so the defaul
 # specification's 10 ns would show the change. In test_mode the resets act at the next edges after the pins fall,
 # and it makes no difference.
 #
-# Survivor 27, rtl/cell_allocator.sv, bit 3 inverted on the A input of one multiplexer of the chain that finds
-# first_pending_group in bank 7. Not explained by a proof or a test. If it is the chain's first multiplexer, whose A
-# input is the constant 0, the group changes only when bank 7 has no pending head, and the value is then unused, so
-# the mutant is equivalent. Which multiplexer of the chain the draw took was not traced, and no test was added for it.
-#
 # Survivor 26, rtl/enqueue.sv, !receiving inverted in first_read. A first cell then never asks for its flow entry with
 # its write, and the packet record repeats the read a cycle later, the fourth source of the specification's flow
 # entry. Instead a read is asked for each cell taken while a packet is received without a record, which happens only

@@ -1222,6 +1222,7 @@ module queue_manager_tb;
         "workload": test_workload();
         "random": test_random();
         "buffer": test_buffer();
+        "upper_heads": test_upper_heads();
         "registers": test_registers();
         "resets": test_resets();
         "crossing": test_crossing();

@@ -269,6 +269,37 @@
     end
   endtask
 
+  // Purged heads high in every bank
+  // The buffer takes the lowest free address of each bank, so kept packets fill about the lower two thirds of every
+  // bank and the purged packets that follow have their head cells above them. A long class-7 packet holds the
+  // dequeue while eg_ready is low, so the reclaim alone takes the purged heads, lowest first, and must free every
+  // body, those of the last bank included, before the egress opens.
+  task automatic test_upper_heads();
+    longint verdict_cycle;
+    longint credited;
+    note("upper heads: purged packets above the kept ones in every bank, with eg_ready low");
+    set_eg_ready(0);
+    void'(send(12'h7C0, 7, 40));
+    for (int i = 0; i < capacity / 12; i++) void'(send(12'h7C1 + i % 8, i % 7, 8));
+    wait_ingress_idle();
+
+    // Queue the purged flows above the kept cells
+    // Each body has four cells or more, so a body left in use shows beyond the credit check's slack of three cells.
+    for (int i = 0; i < 32; i++) void'(send(12'h7D0 + i % 4, i % 7, 5 + i % 4));
+    wait_ingress_idle();
+    wait_cycles(20);
+
+    // Purge them and let the reclaim work
+    verdict_cycle = cycle;
+    credited = model.credits;
+    for (int f = 0; f < 4; f++) verdict(12'h7D0 + f);
+    wait_verdicts_idle();
+    wait_cycles(2000);
+    check_purge_credited(verdict_cycle, credited, "upper heads");
+    set_eg_ready(100);
+    check_at_rest("upper heads");
+  endtask
+
   // Write MAX_CELLS at rest and tell the model
   task automatic set_max_cells(int value);
     wait_ingress_idle();

@@ -36,7 +36,7 @@ runs/signoff.csv). The function rows come from the sign-off bench of the present
 | Walk | 1 hop every 2 cycles | 2.0 cycles per hop | sign-off bench of the present RTL |
 | Verdict effect | within 4 cycles | 2 cycles | sign-off bench of the present RTL |
 | Coverage | 90% of lines and branches | 100% of lines (1,138) and branches (469); 1 of 602 points left out with its reason | sign-off coverage check of the present RTL |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 (86.7%), and 18 of 20 in control logic (90%) | sign-off mutants check of the present RTL |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%), and 18 of 20 in control logic (90%) | sign-off mutants check of the present RTL and bench |
 | Outline | 1.5 times as tall as wide, 52% at the start | present RTL and flow: 251.370 x 378.000 um die, 51.87% at the start with the scan flops; last finish: 247.914 x 371.520 um, about 53.4% at the start, because its flow swapped in the scan flops after sizing | runs/faults_grid_outline.rst |
 | Instances | about 100,000 plus 19 macros (first estimate 50,000) | present RTL: 100,628 cells after synthesis, with 19 macros; last finish: 113,450 placed | runs/faults_grid_outline.rst |
 | SLVT share | at most 25% | last finish: 4.3% of the routed cells | runs/closure_route_patch.rst |
@@ -105,9 +105,10 @@ Open (each is in signoff/pending or runs/):
 - The stages before detailed routing still pick the port budgets' reference register before their wire estimate.
 - The class choice needs 4,096 per-flow and 2,048 per-cell flags, and the design is about 100,000 cells against
   the estimate of 50,000 (doc/specification.rst, runs/queued_flow_placements.rst).
-- Six mutants survive (12, 17, 26 and 27 of the whole draw, 94 and 103 of the control draw), so the whole draw is at
-  its bar of 26 of 30. signoff/queue_manager.toml gives the reason for each. Survivor 27, in the cell allocator, is
-  not explained by a proof or a test.
+- Five mutants survive (12, 17 and 26 of the whole draw, 94 and 103 of the control draw), and
+  signoff/queue_manager.toml gives the reason for each. The `upper_heads` run kills the draw's mutant in the cell
+  allocator's choice of the lowest pending head, which needs purged heads above the kept cells of a bank. It runs only
+  at 8 banks and rests on the allocator spreading cells about evenly over the banks.
 - The resets runs fail on the RTL's assertion `head_pointers_agree` at 1 ns when they are run without the seed
   argument that sign-off passes (random start state); they pass as sign-off and CI run them.
 - The random run fails at 6 banks with seed 2 ("ingress still busy after 200000 cycles"): its last segment holds

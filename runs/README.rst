@@ -441,3 +441,23 @@ Every figure rests on the SRAMs' typical-only views and is an estimate.
      - not routed
      - 13,818 um2 of cells, 53% by report_design_area
      - faults_grid_outline.rst
+   * - Mended RTL, pre-route repairs
+     - checkout of 030072f (RTL of 688e2ed, flow of d38bc72)
+     - global route, after the pre-route repairs
+     - +1.5
+     - 0.0
+     - +9.1 ps
+     - none after the tree stage's global route
+     - not routed
+     - 14,889 um2 of cells, 54.4%
+     - mended_layout.rst
+   * - Mended RTL, detailed route
+     - checkout of 030072f (RTL of 688e2ed, flow of d38bc72)
+     - routed in detail, extracted
+     - -48
+     - -0.248
+     - -4.9 ps
+     - none
+     - 0
+     - 14,889 um2 of cells, 54.4%
+     - mended_layout.rst

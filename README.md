@@ -17,15 +17,15 @@ RTL and flow no longer build that layout.
 
 The RTL and the flow of this commit have changed since the last signed-off finish. The RTL mends two faults seen at
 the ports (runs/faults_grid_outline.rst), and the flow builds its power grid on M8 and M9 only and sizes the outline
-from the netlist as it is placed. That design has been synthesized and placed, but its layout run through sign-off
-has not been made, so it is not signed off. The layout rows below therefore come from the last signed-off finish:
-the RTL of commit 666d6cf through the flow of commit 70322fc, and `signoff run signoff/queue_manager.toml --record`
+from the netlist as it is placed. Its layout run has reached detailed routing (runs/mended_layout.rst), but the
+routed repairs, the finish and sign-off have not run, so it is not signed off. The layout rows below therefore come
+from the last signed-off finish: the RTL of commit 666d6cf through the flow of commit 70322fc, and `signoff run signoff/queue_manager.toml --record`
 from the checkout of commit be758ba, which ended SIGNOFF PASS with 28 checks passed (runs/closure_route_patch.rst,
 runs/signoff.csv). The function rows come from the sign-off bench of the present RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk | 800 MHz at SS, 0.63 V, 100 C, 5% OCV | last finish: setup +11.2 ps at SS, +87.3 ps at TT, +124.2 ps at FF; present RTL and flow: -359.1 ps after placement (TNS -147.1 ns), before the clock tree and timing repair, against -264.2 ps for the RTL of 666d6cf placed with the same flow | runs/closure_route_patch.rst, runs/faults_grid_outline.rst |
+| clk | 800 MHz at SS, 0.63 V, 100 C, 5% OCV | last finish: setup +11.2 ps at SS, +87.3 ps at TT, +124.2 ps at FF; present RTL and flow: -359.1 ps after placement (TNS -147.1 ns), +1.5 ps after the repairs on global-route wires, -48.3 ps (TNS -248.4 ps) and hold -4.9 ps after detailed routing, on extracted wires before the routed repairs | runs/closure_route_patch.rst, runs/faults_grid_outline.rst, runs/mended_layout.rst |
 | Hold | met at every corner | last finish: +10.1 ps at SS, +10.4 ps at TT, +9.5 ps at FF | runs/closure_route_patch.rst |
 | Port-register window | within 62.5 ps of the mean arrival | last finish: met (clocks check) | runs/closure_route_patch.rst |
 | Clock slew | at most 60 ps at TT | last finish: met (clocks check) | runs/closure_route_patch.rst |
@@ -75,13 +75,13 @@ at the size that the floorplan derives from the netlist as it is placed. From he
 from a report, a review or a failing test.
 
 Open (each is in signoff/pending or runs/):
-- Timing of the present RTL: the waiting slot keeps the bank write enables off the flow-table grant. Its placement
-  reads -359.1 ps, worst on the reclaim's path into the cell allocator as on the RTL of 666d6cf (-264.2 ps), with
-  the record's paths into the link macros and the descriptor stage new at -241 ps (runs/faults_grid_outline.rst).
-  The clock tree and repair stages have not run on it.
-- The layout run of the present RTL, grid and outline: the clock tree, routing, the routed repairs, the finish,
-  sign-off, the scan flush, the kit-update ECO and the hand-off views. The chain takes about ten hours on this
-  machine, longer than one working session, and `make` restarts it from the first stage whose inputs changed.
+- The layout run of the present RTL, grid and outline, from detailed routing on: the routed repairs, the finish,
+  sign-off, the scan flush, the kit-update ECO and the hand-off views. Its stages up to detailed routing ran on the
+  RTL and flow of this commit (runs/mended_layout.rst). The pre-route repairs ended at +1.5 ps setup and +9.1 ps
+  hold on global-route wires. The detailed route ended with no violations and reads -48.3 ps setup (TNS -248.4 ps)
+  and -4.9 ps hold on extracted wires, worst from the dequeue's start cell into the cell allocator's queued-head
+  flags, before the routed repairs. The chain takes about ten hours on this machine, longer than one working
+  session, and `make` restarts it from the first stage whose inputs changed.
 - The routing patch of the last finish moved one via at two M1 spacing markers. Its edits belong to that layout, so
   they stay in flow/route_patch_rtl_666d6cf.txt, with the markers-only case tests/cases/route_patch_markers_only.txt,
   and run at commit 1a7ac54, where they are flow/route_patch.txt. The present flow's list is empty. The router's last
@@ -116,8 +116,9 @@ Open (each is in signoff/pending or runs/):
   fills. That is a gap of the testbench, and the random runs stay at 8 banks.
 - Sign-off allows at most 12 bench runs, so the bench takes a comma-separated list in `+test`, and the registers and
   crossing runs, and the two review runs, each run as one.
-- CI takes 29 to 50 minutes against an aim of 20 (below). `.ci/run` took 3,014 s for commit 8d28f3d in a clean clone,
-  beside a placement at four threads, and the assertion runs now build the bench three times.
+- CI takes 29 to 50 minutes against an aim of 20 (below). `.ci/run` took 3,014 s for commit 8d28f3d and 2,768 s for
+  commit f273e48 in a clean clone, beside a flow stage at four or six threads, and the assertion runs now build the
+  bench three times.
 
 ## Using the repository
 

@@ -72,8 +72,8 @@
       "+test=resets +seed=10 +verilator+rand+reset+2",
       "+test=review_a,review_b",
       "+test=cases",
-      "+test=ingress_rate",
-      "+test=withdrawn_verdict"
+      "+test=ingress_rate,one_cell_rate",
+      "+test=priority_burst,withdrawn_verdict"
     ]
   },
   "spec": "doc/specification.rst",

@@ -65,6 +65,9 @@ package queue_manager_ref_pkg;
     bit aborted;
     int egress_class = -1;
     bit judged;
+
+    // Outcome of the priority check, empty until it runs
+    string priority_result = "";
   endclass
 
   typedef struct {
@@ -137,6 +140,9 @@ package queue_manager_ref_pkg;
     // Verdict latency figure
     longint worst_latency;
     longint excused_starts;
+
+    // Packets that the priority check judged against the later starts
+    longint priority_checked;
 
     // Print every transfer (+trace)
     bit trace;
@@ -544,10 +550,22 @@ package queue_manager_ref_pkg;
       int middle;
       a = p.last_cycle;
       e = p.egress_cycles[0];
-      if (e <= a + 11) return;
-      if (low_between(a, e) != 0) return;
-      if (verdict_near(a, e)) return;
-      if (capacity - most_held(a, e) < 1025) return;
+      if (e <= a + 11) begin
+        p.priority_result = "started by a + 11";
+        return;
+      end
+      if (low_between(a, e) != 0) begin
+        p.priority_result = "eg_ready low";
+        return;
+      end
+      if (verdict_near(a, e)) begin
+        p.priority_result = "verdict active";
+        return;
+      end
+      if (capacity - most_held(a, e) < 1025) begin
+        p.priority_result = "fewer than 1,025 cells free";
+        return;
+      end
       low = 0;
       high = class_changes.size();
       while (low < high) begin
@@ -555,7 +573,12 @@ package queue_manager_ref_pkg;
         if (class_changes[middle] < a - 10) low = middle + 1;
         else high = middle;
       end
-      if (low < class_changes.size() && class_changes[low] <= e) return;
+      if (low < class_changes.size() && class_changes[low] <= e) begin
+        p.priority_result = "class change";
+        return;
+      end
+      p.priority_result = "checked";
+      priority_checked++;
 
       // Find the first start after a + 10
       low = 0;
@@ -567,8 +590,10 @@ package queue_manager_ref_pkg;
       end
       for (int i = low; i < starts.size() && starts[i].cycle < e; i++) begin
         if (starts[i].egress_class < p.egress_class) begin
-          fail($sformatf("cycle %0d: packet %0d started in class %0d while %s waited in class %0d since its last cell at cycle %0d",
-                         starts[i].cycle, starts[i].id, starts[i].egress_class, describe(p), p.egress_class, a));
+          fail($sformatf("cycle %0d (a + %0d): %s started in class %0d while %s waited in class %0d since its last cell at cycle a = %0d, and started at a + %0d",
+                         starts[i].cycle, starts[i].cycle - a, describe(by_id[starts[i].id]), starts[i].egress_class,
+                         describe(p), p.egress_class, a, e - a));
+          p.priority_result = "missed";
           return;
         end
       end
@@ -744,6 +769,10 @@ package queue_manager_ref_pkg;
 
     function int egress_class_of(int unsigned id);
       return by_id.exists(id) ? by_id[id].egress_class : -1;
+    endfunction
+
+    function string priority_result_of(int unsigned id);
+      return by_id.exists(id) ? by_id[id].priority_result : "";
     endfunction
 
     function bit was_aborted(int unsigned id);

@@ -1231,6 +1231,8 @@ module queue_manager_tb;
         "cases": test_cases();
         "ingress_rate": test_ingress_rate();
         "withdrawn_verdict": test_withdrawn_verdict();
+        "priority_burst": test_priority_burst();
+        "one_cell_rate": test_one_cell_rate();
         default: fail($sformatf("no test named %s", test));
       endcase
     end

@@ -1815,10 +1815,25 @@
     ingress_window(3, 1, 1, 12000);
   endtask
 
+  // One-cell packets of many flows
+  // Each window draws 64 random flows and gives every packet a random class. The egress is held low to build the
+  // backlog and then stays high, and the count starts 200 cycles later. The first window holds the egress for 300
+  // cycles. The later ones hold it for 900 cycles, so that about 450 cells of mixed classes drain while the count
+  // runs and the dequeue keeps changing class, and 1,025 cells stay free at 6 banks.
+  int rate_flows[64];
+
+  task automatic test_one_cell_rate();
+    for (int round = 0; round < 12; round++) begin
+      foreach (rate_flows[i]) rate_flows[i] = $urandom_range(12'h7FF);
+      ingress_window(4, 1, 1, 4000, round == 0 ? 300 : 900);
+    end
+  endtask
+
   // Mix 0 takes three flows of one parity and a random class for each packet. Mix 1 sends half its packets on one
   // flow in class 0, which holds the backlog, and half on two flows in class 7, whose queue keeps running dry. Mix 2
   // takes four flows of one parity in classes 0, 3, 5 and 7. Mix 3 spreads its packets over sixteen flows, each in a
-  // class of its own. The flows of mixes 1 to 3 keep their classes, so the priority bound applies.
+  // class of its own. Mix 4 takes the 64 flows of rate_flows and a random class for each packet. The flows of mixes 1
+  // to 3 keep their classes, so the priority bound applies.
   function automatic void rate_packet(int mix, int shortest, int longest);
     int pick;
     int cells;
@@ -1836,10 +1851,11 @@
         pick = $urandom_range(3);
         void'(send(12'h1D8 + 2 * pick, pick == 0 ? 0 : pick == 1 ? 3 : pick == 2 ? 5 : 7, cells, 32));
       end
-      default: begin
+      3: begin
         pick = $urandom_range(15);
         void'(send(12'h1E0 + pick, pick % 8, cells, 32));
       end
+      default: void'(send(rate_flows[$urandom_range(63)], $urandom_range(7), cells, 32));
     endcase
   endfunction
 
@@ -1851,13 +1867,21 @@
     end
   endtask
 
-  task automatic ingress_window(int mix, int shortest, int longest, int window);
-    string names[4] = '{"three flows of one parity in random classes", "one flow in class 0 and two flows in class 7",
-                        "four flows in classes 0, 3, 5 and 7", "sixteen flows in fixed classes"};
+  // A window with a hold of 0 builds its backlog behind an egress that is ready in half the cycles, for 600 cycles,
+  // and starts the count in the next cycle. A hold of n keeps the egress low for n cycles, then high, and starts the
+  // count 200 cycles after it rises.
+  task automatic ingress_window(int mix, int shortest, int longest, int window, int hold = 0);
+    string names[5] = '{"three flows of one parity in random classes", "one flow in class 0 and two flows in class 7",
+                        "four flows in classes 0, 3, 5 and 7", "sixteen flows in fixed classes",
+                        "64 random flows in random classes"};
     string what;
     int in_low;
+    int in_low_pairs;
+    bit was_low;
     int eg_idle;
     longint in_low_cycles[$];
+    longint in_pair_cycles[$];
+    longint window_start;
     longint eg_idle_cycles[$];
     longint in_start;
     longint eg_start;
@@ -1876,13 +1900,23 @@
 
     // Build the backlog, then open the egress
     note(what);
-    set_eg_ready(50);
-    rate_cycles(mix, shortest, longest, 600);
-    set_eg_ready(100);
-    rate_cycles(mix, shortest, longest, 1);
+    if (hold == 0) begin
+      set_eg_ready(50);
+      rate_cycles(mix, shortest, longest, 600);
+      set_eg_ready(100);
+      rate_cycles(mix, shortest, longest, 1);
+    end else begin
+      set_eg_ready(0);
+      rate_cycles(mix, shortest, longest, hold);
+      set_eg_ready(100);
+      rate_cycles(mix, shortest, longest, 200);
+    end
 
     // Count the lost cycles
+    window_start = cycle + 1;
     in_low = 0;
+    in_low_pairs = 0;
+    was_low = 0;
     eg_idle = 0;
     in_start = in_count;
     eg_start = eg_count;
@@ -1895,7 +1929,12 @@
       if (!in_ready_sample) begin
         in_low++;
         if (in_low_cycles.size() < 6) in_low_cycles.push_back(cycle);
+        if (was_low) begin
+          in_low_pairs++;
+          if (in_pair_cycles.size() < 6) in_pair_cycles.push_back(i);
+        end
       end
+      was_low = !in_ready_sample;
       if (eg_count == eg_last) begin
         eg_idle++;
         if (eg_idle_cycles.size() < 6) eg_idle_cycles.push_back(cycle);
@@ -1912,8 +1951,8 @@
     end
     taken = in_count - in_start;
     sent = eg_count - eg_start;
-    note($sformatf("%0d cells in and %0d out in %0d cycles (%0.4f and %0.4f per cycle), in_ready low in %0d, %0d to %0d cells held",
-                   taken, sent, window, real'(taken) / window, real'(sent) / window, in_low, fewest, most));
+    note($sformatf("%0d cells in and %0d out in %0d cycles (%0.4f and %0.4f per cycle), in_ready low in %0d, in two running %0d times, %0d to %0d cells held",
+                   taken, sent, window, real'(taken) / window, real'(sent) / window, in_low, in_low_pairs, fewest, most));
 
     // Check that the window was uncontended
     if (fewest < 16 || most > capacity - 64) begin
@@ -1942,6 +1981,14 @@
     end
     if (longest == 1 && sent < window / 2 - 1) begin
       fail($sformatf("%s: %0d cells sent in %0d cycles, below one every two cycles", what, sent, window));
+    end
+
+    // One-cell packets at one every two cycles leave in_ready low in every other cycle, never in two running
+    if (longest == 1 && in_low_pairs != 0) begin
+      listed = "";
+      foreach (in_pair_cycles[k]) listed = {listed, $sformatf(" %0d", in_pair_cycles[k])};
+      fail($sformatf("%s: in_ready low in two cycles running %0d times, the second at window cycles%s (window from cycle %0d)",
+                     what, in_low_pairs, listed, window_start));
     end
     wait_ingress_idle();
     check_at_rest(what);
@@ -2029,4 +2076,123 @@
       end
     end
     check_at_rest(what);
+  endtask
+
+  // Priority bound after bursts
+  // Each round holds the egress low for 40 cycles while packets of one to three cells in classes 0 to 2 arrive back
+  // to back, then keeps it high while a burst of one- to three-cell packets of mixed classes arrives, and ends when
+  // everything has left. Flow 0x410 + 16 x class + k always carries that class, so no flow changes its class, and
+  // fewer than 100 cells are in use. The priority bound then applies to every packet whose last cell is accepted
+  // after the egress opens, and the model's check must judge each of them. The first rounds send one fixed burst,
+  // at each delay from 0 to 15 cycles after the egress opens.
+  int unsigned burst_packets[$];
+
+  function automatic int priority_flow(int cls, int index);
+    return 12'h410 + 16 * cls + index;
+  endfunction
+
+  function automatic int unsigned burst_packet(int flow, int cls, int cells);
+    int unsigned id;
+    id = send(flow, cls, cells);
+    burst_packets.push_back(id);
+    return id;
+  endfunction
+
+  task automatic priority_backlog();
+    int cls;
+    set_eg_ready(0);
+    for (int i = 0; i < 40; i++) begin
+      while (ingress_queue.size() < 2) begin
+        cls = $urandom_range(2);
+        void'(send(priority_flow(cls, $urandom_range(15)), cls, $urandom_range(3, 1)));
+      end
+      tick();
+    end
+    set_eg_ready(100);
+  endtask
+
+  task automatic priority_drain(string what);
+    int waited;
+    wait_ingress_idle(2000, what);
+    waited = 0;
+    while (model.outstanding() != 0) begin
+      tick();
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("%s: %0d cells still held 2000 cycles after the burst", what, model.outstanding()));
+        return;
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic test_priority_burst();
+    int unsigned fixed[8];
+    int unsigned targets[$];
+    longint checked_before;
+    longint a;
+    int cls;
+    int judged[string];
+    string result;
+    string what;
+    string listed;
+
+    checked_before = model.priority_checked;
+    burst_packets.delete();
+
+    // Fixed burst around a one-cell class-6 packet P of flow 0x478
+    for (int delay = 0; delay < 16; delay++) begin
+      what = $sformatf("priority bound, fixed burst %0d cycles after the egress opens", delay);
+      priority_backlog();
+      wait_cycles(delay);
+      fixed[0] = burst_packet(12'h487, 7, 2);
+      fixed[1] = burst_packet(12'h429, 1, 1);
+      fixed[2] = burst_packet(12'h47A, 6, 1);
+      fixed[3] = burst_packet(12'h418, 0, 1);
+      fixed[4] = burst_packet(12'h48A, 7, 1);
+      fixed[5] = burst_packet(12'h478, 6, 1);
+      fixed[6] = burst_packet(12'h417, 0, 1);
+      fixed[7] = burst_packet(12'h41A, 0, 3);
+      targets.push_back(fixed[5]);
+      priority_drain(what);
+      a = model.by_id[fixed[5]].last_cycle;
+      listed = "";
+      foreach (fixed[k]) listed = {listed, $sformatf(" %0d", model.by_id[fixed[k]].last_cycle - a)};
+      note($sformatf("%s: P's last cell at cycle a = %0d, its first cell sent at a + %0d; last cells of the burst at a +%s",
+                     what, a, model.first_transfer_cycle(fixed[5]) - a, listed));
+    end
+
+    // Random bursts of mixed classes and flows
+    for (int round = 0; round < 300; round++) begin
+      priority_backlog();
+      wait_cycles($urandom_range(15));
+      repeat ($urandom_range(12, 4)) begin
+        cls = $urandom_range(7);
+        void'(burst_packet(priority_flow(cls, $urandom_range(15)), cls, $urandom_range(3, 1)));
+      end
+      priority_drain($sformatf("priority bound, random burst %0d", round));
+    end
+    check_at_rest("priority bound after bursts");
+
+    // Every burst packet above class 0 must have been judged, and none excused
+    foreach (burst_packets[i]) begin
+      if (model.egress_class_of(burst_packets[i]) <= 0) continue;
+      result = model.priority_result_of(burst_packets[i]);
+      if (result == "") result = "not judged";
+      judged[result] = judged.exists(result) ? judged[result] + 1 : 1;
+      if (result != "checked" && result != "started by a + 11" && result != "missed") begin
+        fail($sformatf("priority bound: %s of a burst was not checked (%s)", model.describe(model.by_id[burst_packets[i]]),
+                       result));
+      end
+    end
+    foreach (targets[i]) begin
+      result = model.priority_result_of(targets[i]);
+      if (result != "checked" && result != "started by a + 11" && result != "missed") begin
+        fail($sformatf("priority bound: P of fixed burst %0d was not checked (%s)", i, result));
+      end
+    end
+    listed = "";
+    foreach (judged[key]) listed = {listed, $sformatf(", %s %0d", key, judged[key])};
+    note($sformatf("priority bound: %0d burst packets, %0d checked against later starts%s", burst_packets.size(),
+                   model.priority_checked - checked_before, listed));
   endtask

@@ -4,16 +4,17 @@ Queue Manager Design Review
 
 The plan of the queue manager was reviewed against the requirements before design work, by working concrete cases
 through it. The revised plan was reviewed a second time, and the protocol models found two more faults. Two faults of
-the signed-off RTL were found by testbench runs. Each fault is listed below with its failing case, its severity, the
+the signed-off RTL, and two of their first fix, were found by testbench runs. Each fault is listed below with its failing case, its severity, the
 fix that is now in the Queue Manager Specification, and the runs that cover it.
 
 The testbench runs are ``workload``, ``random`` (seeds 1 to 3), ``buffer``, ``upper_heads``, ``registers``,
-``resets``, ``crossing``, ``review_a``, ``review_b``, ``cases``, ``ingress_rate`` and ``withdrawn_verdict``. You
-select one with ``+test=NAME``, and a seed with ``+seed=N``. The reference model of the testbench checks the port
-rules of the Queue Manager Interface in each run, and each run ends with a check at rest that credits and transfers
-add up to the accepted cells. The messages model and the pipeline model are the Murphi models of the specification,
-section Protocol models. A finding is closed only when its runs pass. On the RTL of the commit that states this,
-every run passes. Both Murphi models pass.
+``resets``, ``crossing``, ``review_a``, ``review_b``, ``cases``, ``ingress_rate``, ``one_cell_rate``,
+``withdrawn_verdict`` and ``priority_burst``. You select one with ``+test=NAME``, several with a comma list, and a
+seed with ``+seed=N``. The reference model of the testbench checks the port rules of the Queue Manager Interface in
+each run, and each run ends with a check at rest that credits and transfers add up to the accepted cells. The
+messages model and the pipeline model are the Murphi models of the specification, section Protocol models. A finding
+is closed only when its runs pass. On the RTL of the commit that states this, every run passes. Both Murphi models
+pass.
 
 Review of the plan
 ==================
@@ -214,8 +215,8 @@ before it was built.
      - The Queue Manager Interface gives the egress fields no meaning while ``eg_valid`` is low.
      - reference model of every run
 
-Faults of the signed-off RTL
-============================
+Faults found after sign-off
+===========================
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +249,24 @@ Faults of the signed-off RTL
        when only the presented register covers it, as for a sent packet. A packet that a verdict register covers
        leaves the flag set, because that verdict's bump empties the chain.
      - ``withdrawn_verdict`` at 6, 7 and 8 banks, with the assertions of ``cell_allocator`` on
+   * - H. With the fix of F, one-cell packets of classes 0 to 7 arrive back to back behind a backlog of classes 0 to 2.
+       A first cell enters the record as the record's closed packet moves on, and sends no flow-table read with its
+       write. Its read, made a cycle later from the record, counts as repeated and goes before the queue stage's
+       flow-table write, so a one-cell class-6 packet is queued 9 cycles after its last cell, and a class-2 packet
+       has its first cell transferred at a + 11, ahead of it. This happens at 6, 7 and 8 banks.
+     - medium
+     - A read counts as repeated only once it has been asked for. The first read of a packet whose first cell entered
+       a held record gives way to the write, as a first cell's read does, and such a cell sends its read with its write
+       when the record's packet needs no read.
+     - ``priority_burst`` at 6, 7 and 8 banks
+   * - I. With the fix of F, one-cell packets of 64 random flows in random classes run at one packet per two cycles
+       each way at 6 banks. A one-cell packet in the queue stage waits two cycles for an append entry of its class
+       tail's bank, the record keeps its closed packet, and the next one-cell packet waits for an empty record.
+       ``in_ready`` is low in two cycles running, and a window of 4,000 cycles takes 1,999 packets.
+     - medium
+     - A one-cell packet starts in a held record, whose packet moves on to the descriptor stage or the waiting slot,
+       after a cycle in which the queue stage held its packet, and not behind a packet that started in the cycle
+       before. It does not start there while only the descriptor stage waits, which would delay its queuing. Two
+       waits of the queue stage within a few cycles still cost a slot, which ``one_cell_rate`` shows at 6 banks with
+       seeds 6 and 7, so this finding stays open.
+     - ``one_cell_rate`` at 6, 7 and 8 banks

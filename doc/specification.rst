@@ -360,9 +360,14 @@ packet and the waiting slot is empty. The closed packet then moves on to the des
 in the same cycle, and to the waiting slot otherwise. The write stage decides this from registers alone, because the
 descriptor stage's move waits for the flow-table grant, which comes too late for the bank write enables. At two-cell
 packets each stage must pass a packet in every second cycle, so the waiting slot absorbs the cycles in which a later
-stage waits, and the ingress keeps its rate. A one-cell packet waits for an empty record, so one-cell packets reach
-the descriptor stage at one every two cycles. When the later stages are held (mostly during a walk), the waiting slot
-and the record fill, the ingress buffer fills and ``in_ready`` falls.
+stage waits, and the ingress keeps its rate. A one-cell packet starts in an empty record. It starts in a record that
+holds a closed packet only when the waiting slot is empty, the queue stage held its packet in the cycle before, and
+the record's packet did not start in the cycle before. The waiting slot therefore takes a one-cell packet for a wait
+of the queue stage, which would otherwise cost the ingress a cycle, and not while the descriptor stage waits for the
+descriptor macro. One-cell packets use that macro in every second cycle, as the dequeue's starts of one-cell packets
+do, so an earlier start would not bring the packet's queuing forward, and the longer wait after its last cell would
+miss the priority bound of the Queue Manager Interface, section Ordering. When the later stages are held (mostly
+during a walk), the waiting slot and the record fill, the ingress buffer fills and ``in_ready`` falls.
 
 Flow entry
   A packet takes its flow entry from the first of these sources that applies:
@@ -372,13 +377,16 @@ Flow entry
      queue stage still holds, in the cycle in which that packet leaves the queue stage (the entry that it wrote if it
      was queued, its own copy if it was dropped),
   3. the last-flow register, which holds the entry that the last queued packet wrote,
-  4. a read of the flow table, requested with the first cell's write into an empty record, and otherwise made, and
-     repeated until it is granted, from the packet record, the waiting slot or the descriptor stage.
+  4. a read of the flow table, requested with the first cell's write, and otherwise made, and repeated until it is
+     granted, from the packet record, the waiting slot or the descriptor stage. A first cell that enters a record
+     holding a closed packet requests the read with its write only when that packet needs no read of its own.
 
   A read for the packet in the descriptor stage goes before a read for the waiting slot, and that goes before a read
-  for the packet record. On a flow-table macro the enqueue's write goes before the read of a first cell, because the
-  write's grant steers the queuing and must not wait for the ingress head. A read that the record, the waiting slot or
-  the descriptor stage repeats goes before the write.
+  for the packet record and then the read of a first cell. On a flow-table macro the enqueue's write goes before the
+  read of a first cell, because the write's grant steers the queuing and must not wait for the ingress head. A read
+  that the record, the waiting slot or the descriptor stage repeats goes before the write. The first read of a packet
+  whose first cell entered a held record without its read gives way to the write, as a first cell's read does, so a
+  packet in the queue stage does not wait for a younger packet's first read.
 
 Bank choice
   The cell allocator offers two candidate cells each cycle, the registered lowest free addresses of two banks. It
@@ -887,7 +895,8 @@ flow-table macro.
      - walker hop, dequeue start read, enqueue descriptor write
    * - Flow table (each)
      - walker intake (read and write), table initializer, enqueue read repeated by the descriptor stage, the waiting
-       slot or the record, enqueue write, enqueue read of a first cell
+       slot or the record, enqueue write, enqueue read of a first cell (with its write, or the record's first read of a
+       packet that entered a held record)
    * - Data bank
      - dequeue read, enqueue write (the enqueue avoids the bank that the dequeue reads)
    * - Link macro
@@ -936,7 +945,7 @@ Any flow mix counts, including flows of the same parity and a single class.
        one cycle after its start, so a two-cell packet can start in each second cycle. The descriptor read is made in
        the same cycle as the head read.
    * - One-cell packets
-     - 1 packet per 2 cycles each way, 102.4 Gb/s
+     - 1 packet per 2 cycles each way, 102.4 Gb/s, with ``in_ready`` never low in two cycles running
      - one descriptor write and one read per packet on a single-port macro
    * - Walk
      - 1 hop per 2 cycles

@@ -125,6 +125,7 @@ module enqueue
         logic [17:0]  head_link;
         flow_entry_t  entry;
         entry_state_t entry_state;
+        logic         late_read;
         logic         drop;
         logic         doomed;
         logic [1:0]   tag;
@@ -154,6 +155,8 @@ module enqueue
     logic            record_valid;
     logic            record_closed;
     logic [10:0]     record_limit;
+    logic            record_started;
+    logic            queue_held;
     packet_t         record;
     packet_t         record_held;
     packet_t         record_kept;
@@ -362,11 +365,13 @@ module enqueue
     assign discard_ok = discard_now & !(finalize & !request_room);
 
     // Decide the cell write from registers
-    // A first cell of a longer packet may enter the record while the record holds a closed packet and the waiting slot
-    // is free, because that packet then moves on to the descriptor stage or to the waiting slot. A record that is held
-    // while no packet is received has closed. A one-cell packet still waits for an empty record, so that one-cell
-    // packets reach the descriptor stage at one every two cycles.
-    assign want_write = ingress_head_valid & !discard_now & (receiving ? request_room : (!record_valid | (!waiting_valid & !ingress_head.last)));
+    // A first cell may enter the record while the record holds a closed packet and the waiting slot is free, because
+    // that packet then moves on to the descriptor stage or to the waiting slot. A record that is held while no packet
+    // is received has closed. A one-cell packet enters a held record only after a cycle in which the queue stage held
+    // its packet, and not behind a packet that started in the cycle before. Otherwise one-cell packets would start
+    // faster than the descriptor macro takes them, and wait longer in the closing stages after their last cell.
+    assign want_write = ingress_head_valid & !discard_now
+                      & (receiving ? request_room : (!record_valid | (!waiting_valid & (!ingress_head.last | (!record_started & queue_held)))));
 
     // Pick a bank that the dequeue does not read
     // This is the last step of the single-cycle loop from the link macros' outputs.
@@ -454,14 +459,14 @@ module enqueue
                          & !(last_flow_valid & (last_flow == ingress_head.flow));
 
     // Read a flow entry, for the older packet first
-    // A first cell's read goes out with its write into an empty record, decided from registers, so the entry is back a
-    // cycle earlier. If no bank takes the cell, or the cell enters while the record's packet moves on, the record
-    // repeats the read.
+    // A first cell's read goes out with its write, decided from registers, so the entry is back a cycle earlier. A
+    // cell that enters a held record sends it only when the record's packet needs no read of its own. Otherwise, and
+    // when no bank takes the cell, the record makes the read.
     assign table_read_for_describe = describe_valid & (describe_packet.entry_state == ENTRY_READ);
     assign table_read_for_waiting = !table_read_for_describe & waiting_valid & (waiting.entry_state == ENTRY_READ);
     assign table_read_for_record = !table_read_for_describe & !table_read_for_waiting & record_valid & (record.entry_state == ENTRY_READ);
-    assign first_read = ingress_head_valid & !receiving & !ingress_head_doom & !record_valid & first_unknown;
-    assign table_read_for_first = !table_read_for_describe & first_read;
+    assign first_read = ingress_head_valid & !receiving & !ingress_head_doom & (!record_valid | (record.entry_state != ENTRY_READ)) & first_unknown;
+    assign table_read_for_first = !table_read_for_describe & !table_read_for_waiting & first_read;
     assign table_read_request = table_read_for_describe | table_read_for_waiting | table_read_for_record | table_read_for_first;
 
     always_comb begin
@@ -469,7 +474,7 @@ module enqueue
             table_read_flow = describe_packet.flow;
         end else if (table_read_for_waiting) begin
             table_read_flow = waiting.flow;
-        end else if (record_valid) begin
+        end else if (table_read_for_record) begin
             table_read_flow = record.flow;
         end else begin
             table_read_flow = ingress_head.flow;
@@ -478,8 +483,11 @@ module enqueue
 
     // Mark a read that an earlier write already delayed
     // Such a read goes before the write. Its request and macro come from registers, so the write grant never waits
-    // for the ingress head.
-    assign table_read_retry = table_read_for_describe | table_read_for_waiting | table_read_for_record;
+    // for the ingress head. A packet whose first cell entered a held record without a read makes its first read as a
+    // first cell does, after the write.
+    assign table_read_retry = (table_read_for_describe & !describe_packet.late_read)
+                            | (table_read_for_waiting & !waiting.late_read)
+                            | (table_read_for_record & !record.late_read);
     assign table_retry_macro = table_read_for_describe ? describe_packet.flow[0] : (table_read_for_waiting ? waiting.flow[0] : record.flow[0]);
 
     // Mark a granted first read
@@ -567,6 +575,9 @@ module enqueue
         end else if (table_read_for_record & table_read_grant) begin
             record_held.entry_state = ENTRY_READING;
         end
+        if (table_read_for_record) begin
+            record_held.late_read = 1'b0;
+        end
     end
 
     // Add a cell
@@ -586,9 +597,13 @@ module enqueue
             record_valid <= 1'b0;
             record_closed <= 1'b0;
             record_limit <= '0;
+            record_started <= 1'b0;
+            queue_held <= 1'b0;
             record <= '0;
             next_tag <= '0;
         end else if (first_write) begin
+            queue_held <= queue_stage_valid & !queue_leave;
+            record_started <= 1'b1;
             record_valid <= 1'b1;
             record_closed <= closes;
             record_limit <= ingress_head.limit;
@@ -599,11 +614,14 @@ module enqueue
             record.head_link <= {ingress_head.bytes[5:0], 1'b1, tail};
             record.entry <= first_entry;
             record.entry_state <= first_state_now;
+            record.late_read <= record_valid & !table_read_for_first;
             record.drop <= malformed | reaches_limit;
             record.doomed <= ingress_head_doom | (presented_valid & (presented_flow == ingress_head.flow));
             record.tag <= next_tag;
             next_tag <= next_tag + 2'd1;
         end else begin
+            queue_held <= queue_stage_valid & !queue_leave;
+            record_started <= 1'b0;
             record <= record_kept;
             if (close_now) begin
                 record_closed <= 1'b1;
@@ -638,6 +656,9 @@ module enqueue
             waiting_kept.entry_state = ENTRY_VALID;
         end else if (table_read_for_waiting & table_read_grant) begin
             waiting_kept.entry_state = ENTRY_READING;
+        end
+        if (table_read_for_waiting) begin
+            waiting_kept.late_read = 1'b0;
         end
     end
 
@@ -811,6 +832,9 @@ module enqueue
                     describe_packet.entry_state <= ENTRY_VALID;
                 end else if (table_read_for_describe & table_read_grant) begin
                     describe_packet.entry_state <= ENTRY_READING;
+                end
+                if (table_read_for_describe) begin
+                    describe_packet.late_read <= 1'b0;
                 end
 
                 // Write the descriptor

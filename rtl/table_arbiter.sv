@@ -73,7 +73,7 @@ module table_arbiter (
     // Grant each flow-table macro
     // The enqueue's write goes before a first cell's read. The write queues a packet, and its grant steers the flags,
     // the class queues and the dequeue's select, so it must not wait for a request that comes from the ingress head.
-    // A read that the enqueue repeats from its record or descriptor stage goes before the write.
+    // A read that the enqueue repeats from its record, waiting slot or descriptor stage goes before the write.
     for (genvar m = 0; m < 2; m++) begin : g_table
         assign table_busy[m] = walker_table_request[m] | initializer_write;
         assign retry_first[m] = enqueue_table_read_retry & (enqueue_table_retry_macro == 1'(m));

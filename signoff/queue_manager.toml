@@ -102,19 +102,6 @@ reason = "the state register only ever holds the five named codes, so the defaul
 # reset acts, so both answers meet the specification's rule for an access in flight. Reset pulses shorter than the
 # specification's 10 ns would show the change. In test_mode the resets act at the next edges after the pins fall,
 # and it makes no difference.
-#
-# Survivor 26, rtl/enqueue.sv, !receiving inverted in first_read. A first cell then never asks for its flow entry with
-# its write, and the packet record repeats the read a cycle later, the fourth source of the specification's flow
-# entry. Instead a read is asked for each cell taken while a packet is received without a record, which happens only
-# for discarded cells, of a packet discarded whole or of one that closed early and has left the record. Such a read
-# has the lowest priority, takes only an idle flow-table cycle, and no stage uses its data. Only a one-cell packet
-# whose entry must be read is queued a cycle later (the buffer run's one-cell packet crosses the empty buffer in 10
-# cycles instead of 9), because a longer packet's descriptor stage takes the record's read in the cycle in which it
-# returns. The only bound on that latency is the priority rule of the Queue Manager Interface, section Ordering, which
-# allows 8 cycles to queue a packet after its last cell. Behind a backlog of class 0 two-cell packets, class 7 packets
-# of one to three cells have their first cell transferred 7 to 9 cycles after their last cell, with and without the
-# mutant. With a lower class starting a packet every second cycle, the rule is broken only when that figure exceeds
-# 12. Every rate that the runs measure is still met with this mutant.
 
 # Clock-domain crossings of the register bridge and the resets
 [[crossing]]

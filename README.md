@@ -15,10 +15,10 @@ RTL and flow no longer build that layout.
 
 ## Targets and results
 
-The RTL and the flow of this commit have changed since the last signed-off finish. The RTL mends two faults seen at
-the ports (runs/faults_grid_outline.rst), and the flow builds its power grid on M8 and M9 only and sizes the outline
-from the netlist as it is placed. Its layout run has reached detailed routing (runs/mended_layout.rst), but the
-routed repairs, the finish and sign-off have not run, so it is not signed off. The layout rows below therefore come
+The RTL and the flow of this commit have changed since the last signed-off finish. The RTL mends four faults seen at
+the ports (doc/design_review.rst, Faults found after sign-off), and the flow builds its power grid on M8 and M9 only
+and sizes the outline from the netlist as it is placed. The layout run of this RTL has started again from synthesis
+(runs/mended_layout.rst). Its routed repairs, finish and sign-off have not run, so it is not signed off. The layout rows below therefore come
 from the last signed-off finish: the RTL of commit 666d6cf through the flow of commit 70322fc, and `signoff run signoff/queue_manager.toml --record`
 from the checkout of commit be758ba, which ended SIGNOFF PASS with 28 checks passed (runs/closure_route_patch.rst,
 runs/signoff.csv). The function rows come from the sign-off bench of the present RTL.
@@ -31,13 +31,14 @@ runs/signoff.csv). The function rows come from the sign-off bench of the present
 | Clock slew | at most 60 ps at TT | last finish: met (clocks check) | runs/closure_route_patch.rst |
 | Signal slew | at most 0.32 ns | last finish: met | runs/closure_route_patch.rst |
 | clk skew and insertion (clock report) | skew 62.5 ps, insertion 375 ps | last finish: skew 249.2 ps and mean insertion 440.9 ps at SS; 149.4 ps and 272.2 ps at FF | runs/closure_route_patch.rst |
-| Ingress rate | 1 cell per cycle, uncontended | 1.0000 in the workload run; `in_ready` high in every cycle of the `ingress_rate` windows at 6, 7 and 8 banks, and one-cell packets at 0.5000 | sign-off bench and assertion runs of the present RTL |
+| Ingress rate | 1 cell per cycle, uncontended | 1.0000 in the workload run; `in_ready` high in every cycle of the `ingress_rate` windows at 6, 7 and 8 banks; one-cell packets at 0.5000 with `in_ready` never low twice running in every `one_cell_rate` window at 7 and 8 banks and seeds 1 to 9, and at 6 banks in 94 of 96 windows (seeds 6 and 7 each lose one slot, 0.4998) | sign-off bench and assertion runs of the present RTL |
+| Priority bound | no lower class starts after a + 10 ahead of P (Interface, Ordering) | met on every judged packet of `priority_burst` at 6, 7 and 8 banks, seeds 1 to 9 | assertion runs of the present RTL |
 | Egress rate | 1 cell per cycle, uncontended | 1.0000 | sign-off bench of the present RTL |
 | Walk | 1 hop every 2 cycles | 2.0 cycles per hop | sign-off bench of the present RTL |
 | Verdict effect | within 4 cycles | 2 cycles | sign-off bench of the present RTL |
-| Coverage | 90% of lines and branches | 100% of lines (1,138) and branches (469); 1 of 602 points left out with its reason | sign-off coverage check of the present RTL |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%), and 18 of 20 in control logic (90%) | sign-off mutants check of the present RTL and bench |
-| Outline | 1.5 times as tall as wide, 52% at the start | present RTL and flow: 251.370 x 378.000 um die, 51.87% at the start with the scan flops; last finish: 247.914 x 371.520 um, about 53.4% at the start, because its flow swapped in the scan flops after sizing | runs/faults_grid_outline.rst |
+| Coverage | 90% of lines and branches | 100% of lines (1,151) and branches (475); 1 of 608 points left out with its reason | sign-off coverage check of the present RTL |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 (93%), and 18 of 20 in control logic (90%) | sign-off mutants check of the present RTL and bench |
+| Outline | 1.5 times as tall as wide, 52% at the start | present RTL and flow: 251.154 x 375.840 um die (94,394 um2), 52.13% at the start with the scan flops; last finish: 247.914 x 371.520 um, about 53.4% at the start, because its flow swapped in the scan flops after sizing | runs/faults_grid_outline.rst |
 | Instances | about 100,000 plus 19 macros (first estimate 50,000) | present RTL: 100,628 cells after synthesis, with 19 macros; last finish: 113,450 placed | runs/faults_grid_outline.rst |
 | SLVT share | at most 25% | last finish: 4.3% of the routed cells | runs/closure_route_patch.rst |
 | Signal layers | M1 to M7, grid on M8 and M9 | present flow: supply straps on M8 and M9 only, which the floorplan check reads from the placed database; last finish: missed, with supply straps on M5, M6 and M7 as well | runs/faults_grid_outline.rst |
@@ -56,9 +57,12 @@ Closed:
 - The whole RTL at full size with `BANKS` = 8 (8 data, 8 link and 3 table macros), with coverage and mutants in CI.
 - The withdrawn-verdict fault: a verdict withdrawn before it is accepted no longer leaves a flow, or then another
   flow, with a stale class (`withdrawn_verdict`, at 6, 7 and 8 banks with the RTL's assertions).
-- The ingress-rate fault: a wait of a later stage of the closing pipeline no longer costs an ingress cycle, at 6,
-  7 and 8 banks (`ingress_rate`). A waiting slot behind the packet record takes a closed packet that the descriptor
-  stage cannot take yet, and the write stage decides from registers when to start a packet.
+- The ingress-rate fault: a wait of a later stage of the closing pipeline no longer costs an ingress cycle at
+  packets of two cells or more, at 6, 7 and 8 banks (`ingress_rate`). A waiting slot behind the packet record takes a
+  closed packet that the descriptor stage cannot take yet, and the write stage decides from registers when to start
+  a packet.
+- The priority bound after bursts of one-cell packets (`priority_burst`, at 6, 7 and 8 banks): a read counts as
+  repeated, and goes before the queuing, only once it has been asked for.
 - The four-state check after reset and the unit tests of the small units.
 - The power grid on M8 and M9 only, and the outline sized from the netlist as it is placed, each held by the
   floorplan check and shown failing on the old grid and outline (`make check_floorplan_cases`).
@@ -69,19 +73,22 @@ Closed:
 ## RTL freeze
 
 The RTL was frozen at commit 346c00a, with `BANKS` = 8, and changed at commit 666d6cf for timing, each change citing
-its report line (doc/design_review.rst, Timing changes at closure). The present RTL changes it again for the two
-faults of doc/design_review.rst, Faults of the signed-off RTL. The outline returns to the limits at the next freeze,
-at the size that the floorplan derives from the netlist as it is placed. From here on an RTL change needs a reason
+its report line (doc/design_review.rst, Timing changes at closure). The present RTL changes it again for the four
+faults of doc/design_review.rst, Faults found after sign-off, and is frozen again with them. The outline that the
+floorplan derives from it is 251.154 x 375.840 um (94,394 um2), and it returns to the limits with this freeze. From here on an RTL change needs a reason
 from a report, a review or a failing test.
 
 Open (each is in signoff/pending or runs/):
-- The layout run of the present RTL, grid and outline, from detailed routing on: the routed repairs, the finish,
-  sign-off, the scan flush, the kit-update ECO and the hand-off views. Its stages up to detailed routing ran on the
-  RTL and flow of this commit (runs/mended_layout.rst). The pre-route repairs ended at +1.5 ps setup and +9.1 ps
-  hold on global-route wires. The detailed route ended with no violations and reads -48.3 ps setup (TNS -248.4 ps)
-  and -4.9 ps hold on extracted wires, worst from the dequeue's start cell into the cell allocator's queued-head
-  flags, before the routed repairs. The chain takes about ten hours on this machine, longer than one working
-  session, and `make` restarts it from the first stage whose inputs changed.
+- The layout run of the present RTL, grid and outline: it started again from synthesis with this RTL, and the
+  stages after placement, sign-off, the scan flush, the kit-update ECO and the hand-off views have not run. The run
+  of the RTL of commit 688e2ed reached detailed routing with no violations, at -48.3 ps setup and -4.9 ps hold on
+  extracted wires (runs/mended_layout.rst), and was stopped there for this RTL change. The chain takes about ten
+  hours on this machine, longer than one working session, and `make` restarts it from the first stage whose inputs
+  changed.
+- One-cell packets at 6 banks still lose a slot after two waits of the queue stage for an append entry within a few
+  cycles, more than the waiting slot takes: `one_cell_rate` fails at 6 banks with seeds 6 and 7 (`in_ready` low in
+  three cycles running once, 1,999 packets in a window of 4,000 cycles). Seeds 1 to 5, 8 and 9 pass, and so do 7 and
+  8 banks.
 - The routing patch of the last finish moved one via at two M1 spacing markers. Its edits belong to that layout, so
   they stay in flow/route_patch_rtl_666d6cf.txt, with the markers-only case tests/cases/route_patch_markers_only.txt,
   and run at commit 1a7ac54, where they are flow/route_patch.txt. The present flow's list is empty. The router's last
@@ -105,15 +112,18 @@ Open (each is in signoff/pending or runs/):
 - The stages before detailed routing still pick the port budgets' reference register before their wire estimate.
 - The class choice needs 4,096 per-flow and 2,048 per-cell flags, and the design is about 100,000 cells against
   the estimate of 50,000 (doc/specification.rst, runs/queued_flow_placements.rst).
-- Five mutants survive (12, 17 and 26 of the whole draw, 94 and 103 of the control draw), and
+- Four mutants survive (12 and 17 of the whole draw, 94 and 103 of the control draw), and
   signoff/queue_manager.toml gives the reason for each. The `upper_heads` run kills the draw's mutant in the cell
   allocator's choice of the lowest pending head, which needs purged heads above the kept cells of a bank. It runs only
   at 8 banks and rests on the allocator spreading cells about evenly over the banks.
 - The resets runs fail on the RTL's assertion `head_pointers_agree` at 1 ns when they are run without the seed
   argument that sign-off passes (random start state); they pass as sign-off and CI run them.
-- The random run fails at 6 banks with seed 2 ("ingress still busy after 200000 cycles"): its last segment holds
-  `eg_ready` at 0%, and the check at rest waits for the ingress before it opens the egress, so the smaller buffer
-  fills. That is a gap of the testbench, and the random runs stay at 8 banks.
+- The random run's check at rest waits for the ingress before it opens the egress, so a segment that holds
+  `eg_ready` at 0% can fill the smaller buffer at 6 banks and stop the run ("ingress still busy after 200000
+  cycles"). That happened with seed 2 and then seed 3 on earlier RTL; on this RTL seeds 1 to 3 pass at 6 and 7 banks.
+  It is a gap of the testbench, and the assertion runs keep the random runs at 8 banks.
+- The one-cell window check fails when `in_ready` is low in two cycles running, which the specification's Throughput
+  table states for one-cell packets, while the window's deficit measure allows one cell of slack.
 - Sign-off allows at most 12 bench runs, so the bench takes a comma-separated list in `+test`, and the registers and
   crossing runs, and the two review runs, each run as one.
 - CI takes 29 to 50 minutes against an aim of 20 (below). `.ci/run` took 3,014 s for commit 8d28f3d and 2,768 s for
@@ -128,7 +138,7 @@ Verilog, Rumur (for `make model`) and the ASAP7 kit under `$FLOW_HOME/platforms/
 | Command | What it does |
 |---|---|
 | `make -j 4 ci SIGNOFF_CORES=6` | the test command: lock, design, testbench, coverage and mutant checks, unit tests, the four-state check and its bad input, the assertion runs and their bad input, the flow through placement, the floorplan and scan check with its bad inputs, and the early constraint check, four jobs at a time |
-| `make assert`, `make assert-case` | the random and cases runs in Verilator with the RTL's assertions at 8 banks, and the `ingress_rate` and `withdrawn_verdict` runs at 6, 7 and 8 banks (the bench built with `QM_BANKS` defined to the count), and the same runs failing on an RTL file with a broken assertion |
+| `make assert`, `make assert-case` | the random and cases runs in Verilator with the RTL's assertions at 8 banks, and the `ingress_rate`, `one_cell_rate`, `withdrawn_verdict` and `priority_burst` runs at 6, 7 and 8 banks (the bench built with `QM_BANKS` defined to the count), and the same runs failing on an RTL file with a broken assertion |
 | `make wire_correlation`, `make wire_fit_case` | times the routed design on the placement, global-route and extracted wires and fits the layer RC to the extraction, and shows the fit failing on a truncated file |
 | `make kit_update`, `make count_banned_cases` | writes the kit update (banned cells, extraction rules and layer RC with the new capacitance) under the build folder, and shows the banned-cell count failing on the frozen database |
 | `make eco_kit`, `make signoff_eco` | builds the kit-update ECO from a copy of the frozen final database, in a replacement and repair pass and a second repair pass on the routed ECO's extracted wires, each routing its changed nets, then applies the routing patch of eco/route_patch.txt, and prints its banned and changed instance counts (eco/count_banned.tcl); runs the ECO's sign-off |

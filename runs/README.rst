@@ -461,3 +461,23 @@ Every figure rests on the SRAMs' typical-only views and is an estimate.
      - 0
      - 14,889 um2 of cells, 54.4%
      - mended_layout.rst
+   * - Frozen RTL, placement
+     - RTL and flow of 9d51609
+     - placed
+     - -451
+     - -512.8
+     - not timed
+     - not read
+     - not routed
+     - 14,011 um2 of cells, 54% by report_design_area
+     - frozen_layout.rst
+   * - Frozen RTL, tree stage
+     - RTL and flow of 9d51609
+     - clock tree and its repairs
+     - -18
+     - -1.748
+     - -43.2 ps
+     - not routed
+     - not routed
+     - 14,864 um2 of cells, 54.7%
+     - frozen_layout.rst

@@ -70,7 +70,9 @@ are::
 
 Each starts from a cell address that selects one of the cell allocator's 2,048 queued-head flags, the dequeue's test
 or the walker's. The routed repairs, the finish and sign-off, which took the RTL of 666d6cf from a like start to
-SIGNOFF PASS, have not run on this database yet.
+SIGNOFF PASS, did not run on this database. The run was stopped at the start of the first routed repair, because
+the RTL changed again for two faults of this RTL (commit 9d51609), and the layout run of that RTL is recorded in
+runs/frozen_layout.rst.
 
 .. image:: mended_layout_place.png
    :width: 320

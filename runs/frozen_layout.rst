@@ -1,0 +1,65 @@
+Layout of the frozen RTL
+========================
+
+This is the layout run of the RTL of commit 9d51609, which mends the four faults of the Queue Manager Design Review,
+section Faults found after sign-off, on the flow with its power grid on M8 and M9 only and the outline sized after
+the scan swap. ``make signoff SIGNOFF_FLAGS=--record`` started from an empty stage chain, from synthesis, in a
+checkout whose RTL and flow files are those of commit 9d51609. The stages run at their fixed thread counts. Setup is
+at SS and hold at the worst loaded corner, on each stage's own wire estimate, with 5% OCV, 10% on the SRAMs and the
+3% setup uncertainty. Every figure rests on the SRAMs' typical-only views and is an estimate.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Synthesized netlist
+     - 98,551 cells, 17,124 flops, 54 clock gates, 8.9% SLVT
+   * - Die
+     - 251.154 x 375.840 um, 94,394 um2
+   * - Core
+     - 246.834 x 371.520 um, 91,704 um2
+   * - Starting utilization
+     - 52.13%, 47,804 um2 of cells and macros with the scan flops
+
+The die area of 94,394 um2 is the outline that this RTL freeze returns to the limits.
+
+Stages
+------
+
+The last column gives the same stage of the RTL of commit 688e2ed on the same flow (runs/mended_layout.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - RTL of 9d51609
+     - RTL of 688e2ed
+   * - 3_place
+     - 22 min, WNS -450.6 ps (TNS -512.8 ns), 14,011 um2 of cells, 54%
+     - WNS -359.1 ps (TNS -147.1 ns)
+   * - 4_cts_tree
+     - 369 s, setup -535.4 ps (TNS -777.9 ns), hold -91.7 ps
+     - 490 s, setup -511.2 ps (TNS -457.2 ns), hold -96.7 ps
+   * - 4_cts
+     - 2,162 s, setup -18.3 ps (TNS -1,748.0 ps), hold -43.2 ps (TNS -574.8 ps), 54.7%
+     - 2,984 s, setup -18.9 ps (TNS -208.3 ps), hold -45.3 ps (TNS -1,114.3 ps), 54.1%
+   * - 5_1_global_route
+     - 147 s, setup -126.1 ps (TNS -35.0 ns), hold -15.8 ps
+     - 244 s, setup -109.7 ps (TNS -19.5 ns), hold -12.6 ps
+
+After placement the worst paths run from the link macros' read data, through the dequeue's chase and the enqueue's
+bank choice, into the packet record (101 endpoints, worst -450.6 ps), the descriptor stage (101, -412.0 ps), the
+queued-flow flags' held word (64, -422.5 ps) and the link macros' inputs (39 pins each, -393 to -407 ps on four
+banks). That loop is the block's single-cycle path from the link macros' outputs, and the first cell's write into
+the record is its last step. These figures come from a timing script outside the project on the placed database.
+
+.. image:: frozen_layout_place.png
+   :width: 320
+   :alt: Placed queue manager of the frozen RTL
+
+The picture is the placement stage's drawing of this run's placed database (flow/place.tcl), without the power grid,
+scaled to half size and 64 colours.

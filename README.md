@@ -18,14 +18,14 @@ RTL and flow no longer build that layout.
 The RTL and the flow of this commit have changed since the last signed-off finish. The RTL mends four faults seen at
 the ports (doc/design_review.rst, Faults found after sign-off), and the flow builds its power grid on M8 and M9 only
 and sizes the outline from the netlist as it is placed. The layout run of this RTL has started again from synthesis
-(runs/mended_layout.rst). Its routed repairs, finish and sign-off have not run, so it is not signed off. The layout rows below therefore come
+(runs/frozen_layout.rst). Its routed repairs, finish and sign-off have not run, so it is not signed off. The layout rows below therefore come
 from the last signed-off finish: the RTL of commit 666d6cf through the flow of commit 70322fc, and `signoff run signoff/queue_manager.toml --record`
 from the checkout of commit be758ba, which ended SIGNOFF PASS with 28 checks passed (runs/closure_route_patch.rst,
 runs/signoff.csv). The function rows come from the sign-off bench of the present RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk | 800 MHz at SS, 0.63 V, 100 C, 5% OCV | last finish: setup +11.2 ps at SS, +87.3 ps at TT, +124.2 ps at FF; present RTL and flow: -359.1 ps after placement (TNS -147.1 ns), +1.5 ps after the repairs on global-route wires, -48.3 ps (TNS -248.4 ps) and hold -4.9 ps after detailed routing, on extracted wires before the routed repairs | runs/closure_route_patch.rst, runs/faults_grid_outline.rst, runs/mended_layout.rst |
+| clk | 800 MHz at SS, 0.63 V, 100 C, 5% OCV | last finish: setup +11.2 ps at SS, +87.3 ps at TT, +124.2 ps at FF; present RTL and flow: -450.6 ps after placement (TNS -512.8 ns), -18.3 ps setup and -43.2 ps hold after the tree stage; RTL of 688e2ed: +1.5 ps after the repairs on global-route wires, -48.3 ps (TNS -248.4 ps) and hold -4.9 ps after detailed routing | runs/closure_route_patch.rst, runs/frozen_layout.rst, runs/mended_layout.rst |
 | Hold | met at every corner | last finish: +10.1 ps at SS, +10.4 ps at TT, +9.5 ps at FF | runs/closure_route_patch.rst |
 | Port-register window | within 62.5 ps of the mean arrival | last finish: met (clocks check) | runs/closure_route_patch.rst |
 | Clock slew | at most 60 ps at TT | last finish: met (clocks check) | runs/closure_route_patch.rst |
@@ -79,8 +79,8 @@ floorplan derives from it is 251.154 x 375.840 um (94,394 um2), and it returns t
 from a report, a review or a failing test.
 
 Open (each is in signoff/pending or runs/):
-- The layout run of the present RTL, grid and outline: it started again from synthesis with this RTL, and the
-  stages after placement, sign-off, the scan flush, the kit-update ECO and the hand-off views have not run. The run
+- The layout run of the present RTL, grid and outline (runs/frozen_layout.rst): it started again from synthesis with
+  this RTL, and the stages after the tree stage, sign-off, the scan flush, the kit-update ECO and the hand-off views have not run. The run
   of the RTL of commit 688e2ed reached detailed routing with no violations, at -48.3 ps setup and -4.9 ps hold on
   extracted wires (runs/mended_layout.rst), and was stopped there for this RTL change. The chain takes about ten
   hours on this machine, longer than one working session, and `make` restarts it from the first stage whose inputs

@@ -257,7 +257,8 @@ Faults found after sign-off
      - medium
      - A read counts as repeated only once it has been asked for. The first read of a packet whose first cell entered
        a held record gives way to the write, as a first cell's read does, and such a cell sends its read with its write
-       when the record's packet needs no read.
+       when the record's packet needs no read. Seed 26 of ``priority_burst`` at 7 banks still misses the bound once,
+       so this finding stays open.
      - ``priority_burst`` at 6, 7 and 8 banks
    * - I. With the fix of F, one-cell packets of 64 random flows in random classes run at one packet per two cycles
        each way at 6 banks. A one-cell packet in the queue stage waits two cycles for an append entry of its class
@@ -267,6 +268,6 @@ Faults found after sign-off
      - A one-cell packet starts in a held record, whose packet moves on to the descriptor stage or the waiting slot,
        after a cycle in which the queue stage held its packet, and not behind a packet that started in the cycle
        before. It does not start there while only the descriptor stage waits, which would delay its queuing. Two
-       waits of the queue stage within a few cycles still cost a slot, which ``one_cell_rate`` shows at 6 banks with
-       seeds 6 and 7, so this finding stays open.
+       waits of the queue stage within a few cycles still cost a slot, in 17 of 588 windows of ``one_cell_rate`` at 6
+       banks over seeds 1 to 49, so this finding stays open.
      - ``one_cell_rate`` at 6, 7 and 8 banks

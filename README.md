@@ -31,8 +31,8 @@ runs/signoff.csv). The function rows come from the sign-off bench of the present
 | Clock slew | at most 60 ps at TT | last finish: met (clocks check) | runs/closure_route_patch.rst |
 | Signal slew | at most 0.32 ns | last finish: met | runs/closure_route_patch.rst |
 | clk skew and insertion (clock report) | skew 62.5 ps, insertion 375 ps | last finish: skew 249.2 ps and mean insertion 440.9 ps at SS; 149.4 ps and 272.2 ps at FF | runs/closure_route_patch.rst |
-| Ingress rate | 1 cell per cycle, uncontended | 1.0000 in the workload run; `in_ready` high in every cycle of the `ingress_rate` windows at 6, 7 and 8 banks; one-cell packets at 0.5000 with `in_ready` never low twice running in every `one_cell_rate` window at 7 and 8 banks and seeds 1 to 9, and at 6 banks in 94 of 96 windows (seeds 6 and 7 each lose one slot, 0.4998) | sign-off bench and assertion runs of the present RTL |
-| Priority bound | no lower class starts after a + 10 ahead of P (Interface, Ordering) | met on every judged packet of `priority_burst` at 6, 7 and 8 banks, seeds 1 to 9 | assertion runs of the present RTL |
+| Ingress rate | 1 cell per cycle, uncontended | 1.0000 in the workload run; `in_ready` high in every cycle of the `ingress_rate` windows at 6, 7 and 8 banks; one-cell packets at 0.5000 with `in_ready` never low twice running in every `one_cell_rate` window at 7 and 8 banks for seeds 1 to 49; missed at 6 banks, where 17 of 588 windows of seeds 1 to 49 lose one slot (0.4998) and 15 seeds fail | sign-off bench and assertion runs of the present RTL |
+| Priority bound | no lower class starts after a + 10 ahead of P (Interface, Ordering) | met on every judged packet of `priority_burst` at 6 and 8 banks for seeds 1 to 49, and at 7 banks for 48 of them; missed once at 7 banks with seed 26 (a class-1 packet at a + 11, ahead of a one-cell class-7 packet) | assertion runs of the present RTL |
 | Egress rate | 1 cell per cycle, uncontended | 1.0000 | sign-off bench of the present RTL |
 | Walk | 1 hop every 2 cycles | 2.0 cycles per hop | sign-off bench of the present RTL |
 | Verdict effect | within 4 cycles | 2 cycles | sign-off bench of the present RTL |
@@ -61,8 +61,6 @@ Closed:
   packets of two cells or more, at 6, 7 and 8 banks (`ingress_rate`). A waiting slot behind the packet record takes a
   closed packet that the descriptor stage cannot take yet, and the write stage decides from registers when to start
   a packet.
-- The priority bound after bursts of one-cell packets (`priority_burst`, at 6, 7 and 8 banks): a read counts as
-  repeated, and goes before the queuing, only once it has been asked for.
 - The four-state check after reset and the unit tests of the small units.
 - The power grid on M8 and M9 only, and the outline sized from the netlist as it is placed, each held by the
   floorplan check and shown failing on the old grid and outline (`make check_floorplan_cases`).
@@ -86,9 +84,12 @@ Open (each is in signoff/pending or runs/):
   hours on this machine, longer than one working session, and `make` restarts it from the first stage whose inputs
   changed.
 - One-cell packets at 6 banks still lose a slot after two waits of the queue stage for an append entry within a few
-  cycles, more than the waiting slot takes: `one_cell_rate` fails at 6 banks with seeds 6 and 7 (`in_ready` low in
-  three cycles running once, 1,999 packets in a window of 4,000 cycles). Seeds 1 to 5, 8 and 9 pass, and so do 7 and
-  8 banks.
+  cycles, more than the waiting slot takes: `one_cell_rate` fails at 6 banks with 15 of seeds 1 to 49, where 17 of
+  588 windows take 1,999 packets in 4,000 cycles. The default seed passes, and so do 7 and 8 banks for seeds 1 to 49.
+  On the RTL of 688e2ed 8 of 12 windows of seed 1 failed.
+- The priority bound is missed once in `priority_burst` at 7 banks with seed 26, by a one-cell class-7 packet of the
+  fixed burst. Seeds 1 to 49 pass at 6 and 8 banks and the other 48 at 7 banks. On the RTL of 688e2ed every run
+  missed it.
 - The routing patch of the last finish moved one via at two M1 spacing markers. Its edits belong to that layout, so
   they stay in flow/route_patch_rtl_666d6cf.txt, with the markers-only case tests/cases/route_patch_markers_only.txt,
   and run at commit 1a7ac54, where they are flow/route_patch.txt. The present flow's list is empty. The router's last

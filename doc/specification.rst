@@ -1174,11 +1174,11 @@ Outline
 The outline is a rectangle 1.5 times as tall as it is wide, sized for 52% utilization at the first placement. The
 floorplan step first swaps every flop for its scan flop, so it sizes the outline from the netlist as it is placed.
 It then adds up the cell and macro areas of that netlist, derives the outline from them and prints the starting
-utilization. The figures below come from the synthesis of the present RTL at ``BANKS`` = 8, which gives 100,628
-cells with 17,118 flops. The macro sizes are those of the kit's LEF views.
+utilization. The figures below come from the synthesis of the present RTL at ``BANKS`` = 8, which gives 98,551
+cells with 17,124 flops. The macro sizes are those of the kit's LEF views.
 
 Synthesis maps every flop to a DFFHQN cell of 1.08 x 0.27 um, and its SDFH scan flop is 1.35 x 0.27 um, 0.0729 um2
-larger. The 17,118 scan flops therefore add 1,248 um2, and the cells take 12,575 um2 as placed against 11,327 um2 as
+larger. The 17,124 scan flops therefore add 1,248 um2, and the cells take 12,490 um2 as placed against 11,242 um2 as
 synthesized.
 
 .. list-table::
@@ -1206,12 +1206,12 @@ synthesized.
      -
      - 35,313.9
 
-The core holds 12,575 + 35,314 = 47,889 um2 of cells and macros, so at 52% it needs 47,889 / 0.52 = 92,094 um2. The
+The core holds 12,490 + 35,314 = 47,804 um2 of cells and macros, so at 52% it needs 47,804 / 0.52 = 91,931 um2. The
 taps and end caps that the floorplan adds are not counted.
 
 The core sits inside a margin m = 2.16 um on each side. The die is 1.5 times as tall as it is wide when the core
 height is 1.5 W + m for a core width W, because the die is then W + 2m wide and 1.5 (W + 2m) tall. W therefore
-solves 1.5 x W x W + m x W = 92,094 um2, which gives W = 247.06 um and a core height of about 372.76 um. The width is
+solves 1.5 x W x W + m x W = 91,931 um2, which gives W = 246.84 um and a core height of about 372.43 um. The width is
 then rounded to the placement site (0.054 um), and the height to the nearest multiple of 2.16 um. That step is a whole
 number of rows (0.270 um) and of the macro placement grid in y (0.048 um), and the margin has the same value, so the
 core's edges lie on both grids.
@@ -1224,14 +1224,14 @@ core's edges lie on both grids.
      - Width
      - Height
    * - core
-     - 247.050 um (4,575 sites)
-     - 373.680 um (1,384 rows)
+     - 246.834 um (4,571 sites)
+     - 371.520 um (1,376 rows)
    * - die, with the 2.16 um margin
-     - 251.370 um
-     - 378.000 um
+     - 251.154 um
+     - 375.840 um
 
-The core is 92,318 um2, and the cells and macros fill 47,889 / 92,318 = 51.9% of it (51.87%). Rounding the height
-to the grid leaves the die 378.000 / 251.370 = 1.504 times as tall as wide, and the die area is 95,018 um2. The two
+The core is 91,704 um2, and the cells and macros fill 47,804 / 91,704 = 52.1% of it (52.13%). Rounding the height
+to the grid leaves the die 375.840 / 251.154 = 1.496 times as tall as wide, and the die area is 94,394 um2. The two
 roundings can move the starting utilization by at most 0.52 x (0.027 / W + (1.08 + 1.5 x 0.027) / H) for a core of
 W by H, which is 0.16 points at this size, and the floorplan check fails outside 52% by more than that. At 6 banks
 the same derivation is applied to the areas of that netlist.

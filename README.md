@@ -39,7 +39,7 @@ runs/signoff.csv). The function rows come from the sign-off bench of the present
 | Coverage | 90% of lines and branches | 100% of lines (1,151) and branches (475); 1 of 608 points left out with its reason | sign-off coverage check of the present RTL |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 (93%), and 18 of 20 in control logic (90%) | sign-off mutants check of the present RTL and bench |
 | Outline | 1.5 times as tall as wide, 52% at the start | present RTL and flow: 251.154 x 375.840 um die (94,394 um2), 52.13% at the start with the scan flops; last finish: 247.914 x 371.520 um, about 53.4% at the start, because its flow swapped in the scan flops after sizing | runs/faults_grid_outline.rst |
-| Instances | about 100,000 plus 19 macros (first estimate 50,000) | present RTL: 100,628 cells after synthesis, with 19 macros; last finish: 113,450 placed | runs/faults_grid_outline.rst |
+| Instances | about 100,000 plus 19 macros (first estimate 50,000) | present RTL: 98,551 cells after synthesis, with 19 macros; last finish: 113,450 placed | runs/frozen_layout.rst, runs/closure_route_patch.rst |
 | SLVT share | at most 25% | last finish: 4.3% of the routed cells | runs/closure_route_patch.rst |
 | Signal layers | M1 to M7, grid on M8 and M9 | present flow: supply straps on M8 and M9 only, which the floorplan check reads from the placed database; last finish: missed, with supply straps on M5, M6 and M7 as well | runs/faults_grid_outline.rst |
 | Power and static IR drop | within 3% per rail | last finish, on its grid with straps on M5 to M9: 127.2 mW at TT, static drop 1.93% on VDD and 2.38% on VSS (estimates); the present grid is not measured by sign-off yet | runs/closure_route_patch.rst |

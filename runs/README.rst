@@ -481,3 +481,13 @@ Every figure rests on the SRAMs' typical-only views and is an estimate.
      - not routed
      - 14,864 um2 of cells, 54.7%
      - frozen_layout.rst
+   * - Frozen RTL, pre-route repairs
+     - RTL and flow of 9d51609
+     - global route, after the pre-route repairs
+     - -18
+     - -0.034
+     - +0.3 ps
+     - none after the tree stage's global route
+     - not routed
+     - 15,037 um2 of cells, 54.9%
+     - frozen_layout.rst

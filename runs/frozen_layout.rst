@@ -48,8 +48,31 @@ The last column gives the same stage of the RTL of commit 688e2ed on the same fl
      - 2,162 s, setup -18.3 ps (TNS -1,748.0 ps), hold -43.2 ps (TNS -574.8 ps), 54.7%
      - 2,984 s, setup -18.9 ps (TNS -208.3 ps), hold -45.3 ps (TNS -1,114.3 ps), 54.1%
    * - 5_1_global_route
-     - 147 s, setup -126.1 ps (TNS -35.0 ns), hold -15.8 ps
-     - 244 s, setup -109.7 ps (TNS -19.5 ns), hold -12.6 ps
+     - 147 s, no overflow, setup -126.1 ps (TNS -35.0 ns), hold -15.8 ps
+     - 244 s, no overflow, setup -109.7 ps (TNS -19.5 ns), hold -12.6 ps
+   * - 5_2_global_repair
+     - 1,460 s, setup -36.3 ps (TNS -8.3 ns), hold +10.0 ps, 14,936 um2 of cells, 54.8%
+     - 2,939 s, setup -36.2 ps (TNS -5.8 ns), hold +10.0 ps
+   * - 5_3_eco_global_route
+     - 256 s, setup -76.1 ps (TNS -760.2 ps), hold -7.7 ps (TNS -30.2 ps)
+     - 371 s, setup -44.1 ps (TNS -677.7 ps), hold -27.2 ps (TNS -3.8 ns)
+   * - 5_3_eco_setup_1
+     - 947 s, setup -17.5 ps (TNS -28.8 ps)
+     - 1,485 s, setup +6.5 ps
+   * - 5_3_eco_hold_1
+     - 1,629 s, hold +12.0 ps
+     - 4,564 s, hold +12.0 ps
+   * - 5_3_eco_repair
+     - 1,692 s, setup -18.3 ps (TNS -34.4 ps), hold +0.3 ps, 15,037 um2 of cells, 54.9%
+     - 4,666 s, setup +1.5 ps, hold +9.1 ps, 14,889 um2 of cells, 54.4%
+
+After the pre-route repairs the only paths under 0 ps on global-route wires are the egress port paths: eg_ready into
+the dequeue's eg_valid (-18.3 ps) and its held count (-12.0 ps), and a register into eg_bytes[3] (-4.2 ps). Every
+path inside the block, the record's loop among them, meets setup there. The stage times rest on the stages' own
+counters, and the ECO stage's are cumulative within it.
+
+The global route of the tree stage's database had no overflow and 1,690,729 um of wire. M3 was the fullest layer at
+42.0% of its capacity, and M5 to M7, which carry no supply straps, held 25.3%, 14.6% and 7.6%.
 
 After placement the worst paths run from the link macros' read data, through the dequeue's chase and the enqueue's
 bank choice, into the packet record (101 endpoints, worst -450.6 ps), the descriptor stage (101, -412.0 ps), the

@@ -25,7 +25,7 @@ runs/signoff.csv). The function rows come from the sign-off bench of the present
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk | 800 MHz at SS, 0.63 V, 100 C, 5% OCV | last finish: setup +11.2 ps at SS, +87.3 ps at TT, +124.2 ps at FF; present RTL and flow: -450.6 ps after placement (TNS -512.8 ns), -18.3 ps setup and -43.2 ps hold after the tree stage; RTL of 688e2ed: +1.5 ps after the repairs on global-route wires, -48.3 ps (TNS -248.4 ps) and hold -4.9 ps after detailed routing | runs/closure_route_patch.rst, runs/frozen_layout.rst, runs/mended_layout.rst |
+| clk | 800 MHz at SS, 0.63 V, 100 C, 5% OCV | last finish: setup +11.2 ps at SS, +87.3 ps at TT, +124.2 ps at FF; present RTL and flow: -450.6 ps after placement (TNS -512.8 ns), -18.3 ps setup and -43.2 ps hold after the tree stage, -18.3 ps setup (TNS -34.4 ps, on the egress port paths only) and +0.3 ps hold after the repairs on global-route wires; RTL of 688e2ed: +1.5 ps after the repairs on global-route wires, -48.3 ps (TNS -248.4 ps) and hold -4.9 ps after detailed routing | runs/closure_route_patch.rst, runs/frozen_layout.rst, runs/mended_layout.rst |
 | Hold | met at every corner | last finish: +10.1 ps at SS, +10.4 ps at TT, +9.5 ps at FF | runs/closure_route_patch.rst |
 | Port-register window | within 62.5 ps of the mean arrival | last finish: met (clocks check) | runs/closure_route_patch.rst |
 | Clock slew | at most 60 ps at TT | last finish: met (clocks check) | runs/closure_route_patch.rst |
@@ -78,11 +78,11 @@ from a report, a review or a failing test.
 
 Open (each is in signoff/pending or runs/):
 - The layout run of the present RTL, grid and outline (runs/frozen_layout.rst): it started again from synthesis with
-  this RTL, and the stages after the tree stage, sign-off, the scan flush, the kit-update ECO and the hand-off views have not run. The run
-  of the RTL of commit 688e2ed reached detailed routing with no violations, at -48.3 ps setup and -4.9 ps hold on
-  extracted wires (runs/mended_layout.rst), and was stopped there for this RTL change. The chain takes about ten
-  hours on this machine, longer than one working session, and `make` restarts it from the first stage whose inputs
-  changed.
+  this RTL and has run through the pre-route repairs. Detailed routing, the routed repairs, the finish, sign-off,
+  the scan flush, the kit-update ECO and the hand-off views have not run. The run of the RTL of commit 688e2ed
+  reached detailed routing with no violations, at -48.3 ps setup and -4.9 ps hold on extracted wires
+  (runs/mended_layout.rst), and was stopped there for this RTL change. The chain takes about ten hours on this
+  machine, longer than one working session, and `make` restarts it from the first stage whose inputs changed.
 - One-cell packets at 6 banks still lose a slot after two waits of the queue stage for an append entry within a few
   cycles, more than the waiting slot takes: `one_cell_rate` fails at 6 banks with 15 of seeds 1 to 49, where 17 of
   588 windows take 1,999 packets in 4,000 cycles. The default seed passes, and so do 7 and 8 banks for seeds 1 to 49.

@@ -255,9 +255,9 @@ Faults found after sign-off
        flow-table write, so a one-cell class-6 packet is queued 9 cycles after its last cell, and a class-2 packet
        has its first cell transferred at a + 11, ahead of it. This happens at 6, 7 and 8 banks.
      - medium
-     - A read counts as repeated only once it has been asked for. The first read of a packet whose first cell entered
-       a held record gives way to the write, as a first cell's read does, and such a cell sends its read with its write
-       when the record's packet needs no read. Seed 26 of ``priority_burst`` at 7 banks still misses the bound once,
+     - A first cell that enters a held record sends its read with its write when the record's packet needs no read.
+       Otherwise the record's first read for it gives way to the queue stage's write, as a first cell's read does,
+       and only a read that was asked for before goes ahead of the write. Seed 26 of ``priority_burst`` at 7 banks still misses the bound once,
        so this finding stays open.
      - ``priority_burst`` at 6, 7 and 8 banks
    * - I. With the fix of F, one-cell packets of 64 random flows in random classes run at one packet per two cycles

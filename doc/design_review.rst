@@ -256,8 +256,8 @@ Faults found after sign-off
        has its first cell transferred at a + 11, ahead of it. This happens at 6, 7 and 8 banks.
      - medium
      - A first cell that enters a held record sends its read with its write when the record's packet needs no read.
-       Otherwise the record's first read for it gives way to the queue stage's write, as a first cell's read does,
-       and only a read that was asked for before goes ahead of the write. Seed 26 of ``priority_burst`` at 7 banks still misses the bound once,
+       Otherwise the record's first read for it gives way to the queue stage's write, as a first cell's read does.
+       Seed 26 of ``priority_burst`` at 7 banks still misses the bound once,
        so this finding stays open.
      - ``priority_burst`` at 6, 7 and 8 banks
    * - I. With the fix of F, one-cell packets of 64 random flows in random classes run at one packet per two cycles

@@ -257,8 +257,7 @@ Faults found after sign-off
      - medium
      - A first cell that enters a held record sends its read with its write when the record's packet needs no read.
        Otherwise the record's first read for it gives way to the queue stage's write, as a first cell's read does.
-       Seed 26 of ``priority_burst`` at 7 banks still misses the bound once,
-       so this finding stays open.
+       Seed 26 of ``priority_burst`` at 7 banks still misses the bound once, so this finding stays open.
      - ``priority_burst`` at 6, 7 and 8 banks
    * - I. With the fix of F, one-cell packets of 64 random flows in random classes run at one packet per two cycles
        each way at 6 banks. A one-cell packet in the queue stage waits two cycles for an append entry of its class

@@ -491,3 +491,13 @@ Every figure rests on the SRAMs' typical-only views and is an estimate.
      - not routed
      - 15,037 um2 of cells, 54.9%
      - frozen_layout.rst
+   * - Frozen RTL, detailed route
+     - RTL and flow of 9d51609
+     - routed in detail, extracted
+     - -20
+     - -0.140
+     - -22.2 ps
+     - none
+     - 0
+     - 15,037 um2 of cells, 54.9%
+     - frozen_layout.rst

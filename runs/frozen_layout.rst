@@ -65,6 +65,12 @@ The last column gives the same stage of the RTL of commit 688e2ed on the same fl
    * - 5_3_eco_repair
      - 1,692 s, setup -18.3 ps (TNS -34.4 ps), hold +0.3 ps, 15,037 um2 of cells, 54.9%
      - 4,666 s, setup +1.5 ps, hold +9.1 ps, 14,889 um2 of cells, 54.4%
+   * - 5_3_eco, routed in detail and extracted
+     - 4,396 s, setup -20.5 ps (TNS -139.5 ps), hold -22.2 ps in the stage's path report
+     - 7,958 s, setup -48.3 ps (TNS -248.4 ps), hold -4.9 ps (TNS -16.8 ps)
+   * - 5_4 routed repair, before its route of the changed nets
+     - 310 s, setup +12.4 ps, hold +5.1 ps, 15,077 um2 of cells, 54.9%
+     - not run
 
 After the pre-route repairs the only paths under 0 ps on global-route wires are the egress port paths: eg_ready into
 the dequeue's eg_valid (-18.3 ps) and its held count (-12.0 ps), and a register into eg_bytes[3] (-4.2 ps). Every
@@ -79,6 +85,26 @@ bank choice, into the packet record (101 endpoints, worst -450.6 ps), the descri
 queued-flow flags' held word (64, -422.5 ps) and the link macros' inputs (39 pins each, -393 to -407 ps on four
 banks). That loop is the block's single-cycle path from the link macros' outputs, and the first cell's write into
 the record is its last step. These figures come from a timing script outside the project on the placed database.
+
+Detailed route
+--------------
+
+The detailed route at twelve threads took 67 minutes of routing at a peak of 33.7 GB and left no violations. Its
+counts after each pass were 63,152, 16,536, 16,096, 897, 28, 10, 6, 6 and 0, and ``check_antennas`` found no net
+or pin over its limit. The signal wires take 1,483,353 um on M2 to M7 and none on M8 or M9, with 1,507,822 vias. On
+the extracted wires the worst setup paths are::
+
+   -20.5 ps  egress register -> eg_bytes[1]
+   -20.4 ps  egress register -> eg_data[23]
+   -16.3 ps  u_dequeue.start_cell[2] -> u_cell_allocator.newest_taken
+   -12.9 ps  u_dequeue.start_cell[2] -> u_cell_allocator.dequeue_test_flag
+   -11.4 ps  u_enqueue.slot_doom[1] -> u_enqueue.record[37]
+
+and the worst hold path runs from ``vd_flow[10]`` into a verdict register of the walker (-22.2 ps). The first routed
+repair (flow/eco_routed.tcl) took the design to +12.4 ps setup and +5.1 ps hold on these wires before routing the
+nets that it changed. The grid comes from the same script as in the run of 688e2ed, whose M8 straps kept about
+0.043 um from the via-stack pads against the deck's 0.04 um. That spacing was not measured again on this run, and
+the DRC deck has judged it on neither.
 
 .. image:: frozen_layout_place.png
    :width: 320

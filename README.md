@@ -25,7 +25,7 @@ runs/signoff.csv). The function rows come from the sign-off bench of the present
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk | 800 MHz at SS, 0.63 V, 100 C, 5% OCV | last finish: setup +11.2 ps at SS, +87.3 ps at TT, +124.2 ps at FF; present RTL and flow: -450.6 ps after placement (TNS -512.8 ns), -18.3 ps setup and -43.2 ps hold after the tree stage, -18.3 ps setup (TNS -34.4 ps, on the egress port paths only) and +0.3 ps hold after the repairs on global-route wires; RTL of 688e2ed: +1.5 ps after the repairs on global-route wires, -48.3 ps (TNS -248.4 ps) and hold -4.9 ps after detailed routing | runs/closure_route_patch.rst, runs/frozen_layout.rst, runs/mended_layout.rst |
+| clk | 800 MHz at SS, 0.63 V, 100 C, 5% OCV | last finish: setup +11.2 ps at SS, +87.3 ps at TT, +124.2 ps at FF; present RTL and flow: -450.6 ps after placement (TNS -512.8 ns), -18.3 ps setup and -43.2 ps hold after the tree stage, -18.3 ps setup (TNS -34.4 ps, on the egress port paths only) and +0.3 ps hold after the repairs on global-route wires, -20.5 ps setup (TNS -139.5 ps) and -22.2 ps hold after detailed routing on extracted wires, +12.4 ps and +5.1 ps after the first routed repair's edits, before its route; RTL of 688e2ed: +1.5 ps after the repairs on global-route wires, -48.3 ps (TNS -248.4 ps) and hold -4.9 ps after detailed routing | runs/closure_route_patch.rst, runs/frozen_layout.rst, runs/mended_layout.rst |
 | Hold | met at every corner | last finish: +10.1 ps at SS, +10.4 ps at TT, +9.5 ps at FF | runs/closure_route_patch.rst |
 | Port-register window | within 62.5 ps of the mean arrival | last finish: met (clocks check) | runs/closure_route_patch.rst |
 | Clock slew | at most 60 ps at TT | last finish: met (clocks check) | runs/closure_route_patch.rst |
@@ -78,8 +78,8 @@ from a report, a review or a failing test.
 
 Open (each is in signoff/pending or runs/):
 - The layout run of the present RTL, grid and outline (runs/frozen_layout.rst): it started again from synthesis with
-  this RTL and has run through the pre-route repairs. Detailed routing, the routed repairs, the finish, sign-off,
-  the scan flush, the kit-update ECO and the hand-off views have not run. The run of the RTL of commit 688e2ed
+  this RTL and has run through detailed routing, with no violations and no antenna violations. The routed repairs,
+  the finish, sign-off, the scan flush, the kit-update ECO and the hand-off views have not run to their end. The run of the RTL of commit 688e2ed
   reached detailed routing with no violations, at -48.3 ps setup and -4.9 ps hold on extracted wires
   (runs/mended_layout.rst), and was stopped there for this RTL change. The chain takes about ten hours on this
   machine, longer than one working session, and `make` restarts it from the first stage whose inputs changed.

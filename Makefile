@@ -3,7 +3,7 @@ SHELL := /bin/bash
 CONFIG := signoff/queue_manager.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all model unit xcheck xcheck-case assert assert-case bench early ci wire_correlation wire_fit_case
+.PHONY: all model unit xcheck xcheck-case assert assert-case mutant-case bench early ci wire_correlation wire_fit_case
 
 all: place
 
@@ -48,6 +48,10 @@ assert-case: | assert
 	  echo "assert-case: FAIL, the assertion runs passed with tests/cases/assert_broken_class_queues.sv"; exit 1; \
 	else grep "ASSERT FAIL" $(QM_BUILD)/assert_case.log; echo "assert-case: the assertion runs fail on tests/cases/assert_broken_class_queues.sv, as they should"; fi
 
+# The bench must fail on a one-line fault that the mutant draw left out
+mutant-case:
+	bash tests/mutant/run.sh $(QM_BUILD)/mutant_case tests/cases/lost_overlong_reset.txt
+
 # Wire estimates against extraction on the routed design, and the fitted layer RC
 wire_correlation: $(QM_BUILD)/5_3_eco.odb
 	CHECK_DESIGN=$< OUT=$(QM_BUILD)/correlation QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 4 scripts/wire_correlation.tcl
@@ -60,5 +64,5 @@ wire_fit_case:
 	else grep FAIL $(QM_BUILD)/wire_fit_case.log; echo "wire_fit_case: wire_fit fails on a truncated file, as it should"; fi
 
 # Continuous integration
-ci: bench unit xcheck xcheck-case assert assert-case place check_floorplan check_floorplan_cases pin_order_case early
-	@echo "ci: 11 passed, 0 failed"
+ci: bench unit xcheck xcheck-case assert assert-case mutant-case place check_floorplan check_floorplan_cases pin_order_case early
+	@echo "ci: 12 passed, 0 failed"

@@ -68,8 +68,8 @@
       "+test=random +seed=3",
       "+test=buffer,upper_heads",
       "+test=registers,crossing",
-      "+test=resets +seed=9 +verilator+rand+reset+2",
-      "+test=resets +seed=10 +verilator+rand+reset+2",
+      "+test=reset_events,resets +seed=9 +verilator+rand+reset+2",
+      "+test=reset_events,resets +seed=10 +verilator+rand+reset+2",
       "+test=review_a,review_b",
       "+test=cases",
       "+test=ingress_rate,one_cell_rate",

@@ -8,7 +8,7 @@ the signed-off RTL, and two of their first fix, were found by testbench runs. Ea
 fix that is now in the Queue Manager Specification, and the runs that cover it.
 
 The testbench runs are ``workload``, ``random`` (seeds 1 to 3), ``buffer``, ``upper_heads``, ``registers``,
-``resets``, ``crossing``, ``review_a``, ``review_b``, ``cases``, ``ingress_rate``, ``one_cell_rate``,
+``resets``, ``reset_events``, ``crossing``, ``review_a``, ``review_b``, ``cases``, ``ingress_rate``, ``one_cell_rate``,
 ``withdrawn_verdict`` and ``priority_burst``. You select one with ``+test=NAME``, several with a comma list, and a
 seed with ``+seed=N``. The reference model of the testbench checks the port rules of the Queue Manager Interface in
 each run, and each run ends with a check at rest that credits and transfers add up to the accepted cells. The

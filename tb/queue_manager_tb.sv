@@ -1225,6 +1225,7 @@ module queue_manager_tb;
         "upper_heads": test_upper_heads();
         "registers": test_registers();
         "resets": test_resets();
+        "reset_events": test_reset_events();
         "crossing": test_crossing();
         "review_a": test_review_a();
         "review_b": test_review_b();

@@ -491,6 +491,44 @@
     set_eg_ready(100);
   endtask
 
+  // Error counters after a reset at each cycle around a dropped packet
+  // rst_n clears every counter, so an error event that the reset meets in flight must not count after it.
+
+  task automatic test_reset_events();
+    string kinds[2] = '{"an overlong", "a malformed"};
+    longint start;
+    if (model.cells_in == 0 && model.verdict_count == 0) check_counters_clear("after the power-on reset");
+    traffic_on = 0;
+    set_eg_ready(100);
+    for (int kind = 0; kind < 2; kind++) begin
+      note($sformatf("rst_n falls in each cycle from 4 before to 14 after %s packet's first cell", kinds[kind]));
+      for (int offset = -4; offset <= 14; offset++) begin
+        if (kind == 0) set_max_cells(2);
+        start = cycle + 20;
+        if (kind == 0) void'(send(12'h0C0, 1, 3, 0, 0, start));
+        else void'(send(12'h0C1, 1, 1, 0, 0, start, 0, 0));
+        while (cycle < start + offset) tick();
+        #(clk_period * 0.4);
+        rst_n = 0;
+        #(10.0);
+        rst_n = 1;
+        wait_init();
+        wait_ingress_idle();
+        check_counters_clear($sformatf("rst_n at %0d cycles from %s packet", offset, kinds[kind]));
+      end
+    end
+    check_at_rest("reset events");
+  endtask
+
+  // Every counter reads 0
+  task automatic check_counters_clear(string what);
+    logic [31:0] value;
+    for (int i = 0; i < 11; i++) begin
+      reg_read(CELLS_IN + 12'(4 * i), value);
+      if (value !== 32'd0) fail($sformatf("%s: counter 0x%03h reads %0d, not 0", what, CELLS_IN + 12'(4 * i), value));
+    end
+  endtask
+
   // Resets alone and together, in mid-traffic
 
   task automatic test_resets();

@@ -62,6 +62,11 @@ Closed:
   closed packet that the descriptor stage cannot take yet, and the write stage decides from registers when to start
   a packet.
 - The four-state check after reset and the unit tests of the small units.
+- Counters across `rst_n`: the `reset_events` test drops `rst_n` in each cycle from 4 before to 14 after the first
+  cell of an overlong packet, and then of a malformed packet, and reads all 11 counters as 0 after each reset. It
+  runs first in both resets runs, so it also reads them after the power-on reset. `make mutant-case` shows it failing
+  when the overlong event register loses its reset (tests/cases/lost_overlong_reset.txt), a fault that the
+  sign-off mutant draw does not hold.
 - The power grid on M8 and M9 only, and the outline sized from the netlist as it is placed, each held by the
   floorplan check and shown failing on the old grid and outline (`make check_floorplan_cases`).
 - For the RTL of commit 666d6cf: SIGNOFF PASS with 28 checks in both modes at SS, TT and FF, the scan flush of its
@@ -138,8 +143,9 @@ Verilog, Rumur (for `make model`) and the ASAP7 kit under `$FLOW_HOME/platforms/
 
 | Command | What it does |
 |---|---|
-| `make -j 4 ci SIGNOFF_CORES=6` | the test command: lock, design, testbench, coverage and mutant checks, unit tests, the four-state check and its bad input, the assertion runs and their bad input, the flow through placement, the floorplan and scan check with its bad inputs, and the early constraint check, four jobs at a time |
+| `make -j 4 ci SIGNOFF_CORES=6` | the test command: lock, design, testbench, coverage and mutant checks, unit tests, the four-state check and its bad input, the assertion runs and their bad input, the bench run on a one-line fault, the flow through placement, the floorplan and scan check with its bad inputs, and the early constraint check, four jobs at a time |
 | `make assert`, `make assert-case` | the random and cases runs in Verilator with the RTL's assertions at 8 banks, and the `ingress_rate`, `one_cell_rate`, `withdrawn_verdict` and `priority_burst` runs at 6, 7 and 8 banks (the bench built with `QM_BANKS` defined to the count), and the same runs failing on an RTL file with a broken assertion |
+| `make mutant-case` | builds the bench with the one-line fault of a case file in tests/cases/ and passes only when the case's run fails with the case's message (tests/mutant/run.sh) |
 | `make wire_correlation`, `make wire_fit_case` | times the routed design on the placement, global-route and extracted wires and fits the layer RC to the extraction, and shows the fit failing on a truncated file |
 | `make kit_update`, `make count_banned_cases` | writes the kit update (banned cells, extraction rules and layer RC with the new capacitance) under the build folder, and shows the banned-cell count failing on the frozen database |
 | `make eco_kit`, `make signoff_eco` | builds the kit-update ECO from a copy of the frozen final database, in a replacement and repair pass and a second repair pass on the routed ECO's extracted wires, each routing its changed nets, then applies the routing patch of eco/route_patch.txt, and prints its banned and changed instance counts (eco/count_banned.tcl); runs the ECO's sign-off |

@@ -132,9 +132,10 @@ Open (each is in signoff/pending or runs/):
   table states for one-cell packets, while the window's deficit measure allows one cell of slack.
 - Sign-off allows at most 12 bench runs, so the bench takes a comma-separated list in `+test`, and the registers and
   crossing runs, and the two review runs, each run as one.
-- CI takes 28 to 50 minutes against an aim of 20 (below). `.ci/run` took 3,014 s for commit 8d28f3d, 2,768 s for
-  commit f273e48 and 1,706 s for commit 9d51609 in a clean clone, beside a flow stage at four or six threads, and the
-  assertion runs build the bench three times.
+- CI takes 28 to 50 minutes against an aim of 20 (below). `.ci/run` in a clean clone took 3,014 s for commit 8d28f3d,
+  2,768 s for commit f273e48 and 1,706 s for commit 9d51609, each beside a flow stage at four or six threads, and
+  2,071 s for commit e6fa024 with nothing beside it. The assertion runs build the bench three times, and the
+  mutant case once more.
 
 ## Using the repository
 

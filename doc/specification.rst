@@ -336,7 +336,8 @@ place. The write stage takes one cell per cycle from the head of the buffer.
 
 For the first cell of a packet the enqueue takes ``in_flow`` and ``in_class``, and it ignores these fields on the
 later cells. A packet then passes through the stages below, each of which holds one packet. It passes the waiting
-slot only when the descriptor stage does not take it from the record in time.
+slot only when the descriptor stage does not take it from the record in time, and the staging slot only when the
+queue stage still holds an older packet.
 
 .. list-table::
    :header-rows: 1
@@ -352,6 +353,9 @@ slot only when the descriptor stage does not take it from the record in time.
        descriptor stage takes this packet before the record's packet.
    * - descriptor stage
      - Waits for the flow entry, writes the descriptor and chooses the class.
+   * - staging slot
+     - Keeps a packet whose descriptor is written while the queue stage holds an older packet. The queue stage takes
+       this packet in the cycle in which its own packet leaves.
    * - queue stage
      - Waits for the packet's link words, then queues the packet, or hands a dropped packet to the reclaim.
 
@@ -360,7 +364,15 @@ packet and the waiting slot is empty. The closed packet then moves on to the des
 in the same cycle, and to the waiting slot otherwise. The write stage decides this from registers alone, because the
 descriptor stage's move waits for the flow-table grant, which comes too late for the bank write enables. At two-cell
 packets each stage must pass a packet in every second cycle, so the waiting slot absorbs the cycles in which a later
-stage waits, and the ingress keeps its rate. A one-cell packet starts in an empty record. It starts in a record that
+stage waits, and the ingress keeps its rate.
+
+The descriptor stage writes in the cycles that the dequeue's start reads leave free on the descriptor macro. While
+one-cell packets run each way, that is every second cycle, so a write cycle that the enqueue misses is never made up.
+The staging slot therefore keeps a wait of the queue stage, for a link word or an append entry, off the descriptor
+stage, which takes its next packet while the described one waits. The queue stage can queue a packet in each cycle,
+so the staging slot empties again once the wait ends.
+
+A one-cell packet starts in an empty record. It starts in a record that
 holds a closed packet only when the waiting slot is empty, the queue stage held its packet in the cycle before, and
 the record's packet did not start in the cycle before. The waiting slot therefore takes a one-cell packet for a wait
 of the queue stage, which would otherwise cost the ingress a cycle, and not while the descriptor stage waits for the
@@ -373,8 +385,8 @@ Flow entry
   A packet takes its flow entry from the first of these sources that applies:
 
   1. the walker's epoch bump of the packet's flow, in the cycle in which the bump is written,
-  2. the youngest older packet of the same flow that the packet record, the waiting slot, the descriptor stage or the
-     queue stage still holds, in the cycle in which that packet leaves the queue stage (the entry that it wrote if it
+  2. the youngest older packet of the same flow that the packet record, the waiting slot, the descriptor stage, the
+     staging slot or the queue stage still holds, in the cycle in which that packet leaves the queue stage (the entry that it wrote if it
      was queued, its own copy if it was dropped),
   3. the last-flow register, which holds the entry that the last queued packet wrote,
   4. a read of the flow table, requested with the first cell's write, and otherwise made, and repeated until it is
@@ -393,10 +405,11 @@ Bank choice
   finds the banks by rotating from a pointer over the banks that have a free cell. It leaves out the banks of both
   candidates that it offers in the current cycle, because a bank's lowest-free register still shows an address taken
   in one cycle during the next. It also leaves out the bank of the last cell written, but only while another bank has
-  a free cell, so that a buffer whose free cells all lie in that bank is still written. The pointer moves three banks
-  past the first candidate (five at 6 banks), so that successive cells spread over all banks. A step of one bank
-  would take only every second bank, and the heads of successive packets would share one or two link macros with
-  their link words, appends and head reads.
+  a free cell, so that a buffer whose free cells all lie in that bank is still written. The pointer moves only when a
+  cell is written, to the bank written plus three banks (one at 6 banks, four at 7). Cells written in every cycle and
+  one-cell packets written in every second cycle then both spread over all banks. A pointer that moved in every cycle
+  would give one-cell packets only half the banks, and the heads of successive packets would share those link macros
+  with their link words, appends and head reads, which fills the append entries.
 
   The enqueue takes the first candidate unless the dequeue reads that bank in the cycle, in which case it takes the
   second. Successive cells are therefore written to different banks. The dequeue reads one bank at a time, so two
@@ -417,22 +430,25 @@ Closing
   A packet closes at its last cell, or earlier when it is dropped (below). In the descriptor stage the enqueue writes
   the descriptor {previous packet, flow, epoch, length, tombstone 0} as soon as the flow entry is known. The previous
   packet is the entry's tail if the entry's count is not 0, and the packet's own head cell otherwise. A packet whose
-  entry waits for an older packet of its flow in the queue stage writes its descriptor without waiting, with that
-  packet's head cell as its previous packet and that packet's epoch, and writes it again if that packet is dropped
-  instead of queued. If that packet is queued, this packet moves on to the queue stage in the same cycle, with the
-  entry that the queuing writes. In the cycle in which the packet moves on to the queue stage, the enqueue chooses its
-  class from the entry and the flow's queued flag (see `Queuing order and class choice`_). A packet that closes at its
+  entry waits for an older packet of its flow in the staging slot or the queue stage writes its descriptor without
+  waiting, with the younger such packet's head cell as its previous packet and that packet's epoch, and writes it
+  again if that packet is dropped instead of queued. When that packet is queued from the queue stage, this packet
+  leaves the descriptor stage in the same cycle, with the entry that the queuing writes. In the cycle in which the
+  packet leaves the descriptor stage, the enqueue chooses its class from the entry and the flow's queued flag (see
+  `Queuing order and class choice`_). A packet that closes at its
   first cell spends one cycle in the packet record, so that every packet enters the descriptor stage from the record
   or the waiting slot.
 
 Queuing
   In the queue stage the packet asks for its flow-table write once all its link words have been written. Each packet's
-  words carry a 2-bit tag in the request registers and the waiting-word entries, which tells when they have. The
-  packets in the record, the waiting slot and the descriptor and queue stages can all have words in flight, and their
-  tags follow packet order, so no two of them share a tag. The request also waits while any verdict register is in
+  words carry a 3-bit tag in the request registers and the waiting-word entries, which tells when they have. The
+  packets in the record, the waiting slot, the descriptor stage, the staging slot and the queue stage can all have
+  words in flight, and their tags follow packet order, so no two of them share a tag. The request also waits while any verdict register is in
   intake (two cycles for each verdict, which keeps a flow compare off the request), and, when the packet's class is
   not empty, while both append entries of the bank of the class's tail packet are occupied. That bank and the class
-  are registered when the packet enters the queue stage, because only this stage's queuing moves a class tail.
+  are registered when the packet enters the queue stage, because only this stage's queuing moves a class tail. A
+  packet that enters from the staging slot in the cycle in which a packet of its class is queued takes that packet's
+  head bank.
 
   A packet is queued in exactly one cycle, the cycle in which its flow-table write is granted. It writes the entry
   {head, tail = its head cell, epoch, class, count + 1}, where the head changes only when the count was 0 and the
@@ -671,10 +687,10 @@ Doom in the enqueue
 -------------------
 
 Each cycle the enqueue compares the flow of each packet that it holds with the presented register alone. These are the
-first cells in its ingress buffer and the packets in the packet record, the waiting slot and the descriptor and queue
-stages. A packet that matches is doomed, and a doom is never undone. It is not queued, its remaining cells are
-discarded, and its written cells go to the reclaim. A packet that was already dropped for a malformed or overlong cell
-is not doomed again.
+first cells in its ingress buffer and the packets in the packet record, the waiting slot, the descriptor stage, the
+staging slot and the queue stage. A packet that matches is doomed, and a doom is never undone. It is not queued, its
+remaining cells are discarded, and its written cells go to the reclaim. A packet that was already dropped for a
+malformed or overlong cell is not doomed again.
 
 A first cell is compared from the cycle after its acceptance. In its own acceptance cycle the presented register
 still holds the verdicts presented in the cycle before, and a first cell accepted in cycle h+1 after a handshake in
@@ -690,12 +706,13 @@ The bump and the enqueue's copies
 
 The walker's write of the bumped entry in cycle h+2 has top priority on the flow-table macro. In that cycle every copy
 of F's entry that the enqueue holds takes the written value. These are the last-flow register, the entries of the
-packets in the packet record, the waiting slot and the descriptor and queue stages, and the entry that a first cell
-written in that cycle takes. When the packet in the descriptor stage is of F, the bump also re-arms its descriptor
-write and its class choice. Its descriptor is then written again from the bumped entry (new epoch, previous packet =
-its own head cell) before the packet can be queued, and the packet joins its ``in_class`` because the bumped chain is
-empty. This costs one descriptor write, and only when a bump meets a closing packet of its own flow. A packet of F
-whose first cell arrives after the handshake therefore gets the new epoch and starts a new chain, and it is sent.
+packets in the packet record, the waiting slot, the descriptor stage, the staging slot and the queue stage, and the
+entry that a first cell written in that cycle takes. When the packet in the descriptor stage is of F, the bump also
+re-arms its descriptor write and its class choice. Its descriptor is then written again from the bumped entry (new
+epoch, previous packet = its own head cell) before the packet can be queued, and the packet joins its ``in_class``
+because the bumped chain is empty. This costs one descriptor write, and only when a bump meets a closing packet of its
+own flow. A packet of F whose first cell arrives after the handshake therefore gets the new epoch and starts a new
+chain, and it is sent.
 
 Walk
 ----
@@ -1459,8 +1476,9 @@ Protocol models
 ===============
 
 The purge protocol was model-checked in Murphi before the RTL of the enqueue, dequeue and walker was written, and the
-models have since been brought to the protocol as built, except for two later changes of the closing pipeline: the
-waiting slot behind the packet record, and the follow of an older packet of the flow in its queuing cycle. They run
+models have since been brought to the protocol as built, except for three later changes of the closing pipeline: the
+waiting slot behind the packet record, the follow of an older packet of the flow in its queuing cycle, and the
+staging slot ahead of the queue stage. They run
 at the smallest sizes at which the requests collide.
 
 .. list-table::

@@ -23,7 +23,7 @@ module bank_port
     input  logic         request_valid,
     input  logic [7:0]   request_address,
     input  logic [31:0]  request_word,
-    input  logic [1:0]   request_tag,
+    input  logic [2:0]   request_tag,
     input  logic         append_valid,
     input  logic [7:0]   append_address,
     input  logic [31:0]  append_word,
@@ -39,7 +39,7 @@ module bank_port
 
     // Held link words, one request and two appends
     output logic         buffer_valid,
-    output logic [1:0]   buffer_tag,
+    output logic [2:0]   buffer_tag,
     output logic         append_full
 );
 

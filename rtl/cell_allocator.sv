@@ -49,10 +49,12 @@ module cell_allocator #(
 
     localparam int CELLS = BANKS * 256;
 
-    // Move the pointer three banks on, or five at 6 banks
-    // Both candidates of a cycle are left out in the next, so a step of one bank would only ever take every second
-    // bank, and the heads of successive packets would crowd two link macros.
-    localparam int POINTER_STEP = (BANKS % 3 == 0) ? BANKS - 1 : 3;
+    // Move the pointer on from each allocated bank
+    // The pointer moves only when a cell is written, and the step suits the bank count, so that cells written in
+    // every cycle and one-cell packets written in every second cycle both spread over all banks. A pointer that moved
+    // in every cycle would give one-cell packets only half the banks, and their link macros would fill the append
+    // entries.
+    localparam int POINTER_STEP = (BANKS == 6) ? 1 : (BANKS == 7) ? 4 : 3;
     localparam logic [2047:0] CELL_MASK = {{(2048 - CELLS){1'b0}}, {CELLS{1'b1}}};
 
     logic [2047:0]      free;
@@ -237,8 +239,8 @@ module cell_allocator #(
             candidate_valid <= {second_found, first_found};
             candidate_bank[0] <= first_bank;
             candidate_bank[1] <= second_bank;
-            if (first_found) begin
-                pointer <= 3'((32'(first_bank) + POINTER_STEP) % BANKS);
+            if (allocate) begin
+                pointer <= 3'((32'(allocate_second ? candidate_bank[1] : candidate_bank[0]) + POINTER_STEP) % BANKS);
             end
         end
     end

@@ -57,9 +57,9 @@ module enqueue
     output logic [BANKS-1:0] request_bank,
     output logic [7:0]       request_address,
     output logic [31:0]      request_word,
-    output logic [1:0]       request_tag,
+    output logic [2:0]       request_tag,
     input  logic [BANKS-1:0] buffer_valid,
-    input  logic [1:0]       buffer_tag [BANKS],
+    input  logic [2:0]       buffer_tag [BANKS],
     input  logic [BANKS-1:0] append_full,
 
     // Class queues
@@ -128,7 +128,7 @@ module enqueue
         logic         late_read;
         logic         drop;
         logic         doomed;
-        logic [1:0]   tag;
+        logic [2:0]   tag;
     } packet_t;
 
     // Ingress buffer
@@ -160,7 +160,7 @@ module enqueue
     packet_t         record;
     packet_t         record_held;
     packet_t         record_kept;
-    logic [1:0]      next_tag;
+    logic [2:0]      next_tag;
 
     // Waiting slot
     logic            waiting_valid;
@@ -176,6 +176,10 @@ module enqueue
     logic            describe_reading;
     logic            describe_follow;
     logic            tail_queued;
+    logic            staging_valid;
+    packet_t         staging_packet;
+    packet_t         staging_kept;
+    logic            staging_tail_queued;
     logic            queue_stage_valid;
     packet_t         queue_packet;
     logic            queue_tail_queued;
@@ -191,7 +195,7 @@ module enqueue
     logic [2:0]      request_bank_index [2];
     logic [7:0]      request_held_address [2];
     logic [31:0]     request_held_word [2];
-    logic [1:0]      request_held_tag [2];
+    logic [2:0]      request_held_tag [2];
     logic [1:0]      request_ready;
     logic [1:0]      request_accept;
     logic            request_pick;
@@ -231,6 +235,13 @@ module enqueue
     logic            describe_ready;
     logic            describe_leave;
     logic            describe_accept;
+    logic            describe_to_queue;
+    packet_t         describe_out;
+    logic            staging_leave;
+    logic            staging_same_flow;
+    logic            staging_tail_left;
+    logic [2:0]      staging_tail_bank;
+    packet_t         elder_packet;
     logic            drained;
     logic            record_leave;
     logic            waiting_leave;
@@ -438,6 +449,8 @@ module enqueue
             first_state = ENTRY_PENDING;
         end else if (describe_valid & (describe_packet.flow == ingress_head.flow)) begin
             first_state = ENTRY_PENDING;
+        end else if (staging_valid & (staging_packet.flow == ingress_head.flow)) begin
+            first_state = ENTRY_PENDING;
         end else if (queue_stage_valid & (queue_packet.flow == ingress_head.flow)) begin
             if (queue_leave) begin
                 first_entry = queue_result;
@@ -455,6 +468,7 @@ module enqueue
                          & !(record_valid & (record.flow == ingress_head.flow))
                          & !(waiting_valid & (waiting.flow == ingress_head.flow))
                          & !(describe_valid & (describe_packet.flow == ingress_head.flow))
+                         & !(staging_valid & (staging_packet.flow == ingress_head.flow))
                          & !(queue_stage_valid & (queue_packet.flow == ingress_head.flow))
                          & !(last_flow_valid & (last_flow == ingress_head.flow));
 
@@ -545,12 +559,14 @@ module enqueue
     assign queued_group_next = waiting_valid ? record.flow[11:6] : ingress_head.flow[11:6];
 
     // Take the entry of the packet ahead
-    // A same-flow packet in the descriptor stage or the waiting slot is younger than the one leaving, so the packet
-    // behind it waits for it.
+    // A same-flow packet in the staging slot, the descriptor stage or the waiting slot is younger than the one
+    // leaving, so the packet behind it waits for it.
     assign record_resolve = (record.entry_state == ENTRY_PENDING) & queue_leave & (queue_packet.flow == record.flow)
+                          & !(staging_valid & (staging_packet.flow == record.flow))
                           & !(describe_valid & (describe_packet.flow == record.flow))
                           & !(waiting_valid & (waiting.flow == record.flow));
     assign waiting_resolve = (waiting.entry_state == ENTRY_PENDING) & queue_leave & (queue_packet.flow == waiting.flow)
+                           & !(staging_valid & (staging_packet.flow == waiting.flow))
                            & !(describe_valid & (describe_packet.flow == waiting.flow));
 
     // Keep the record's packet up to date
@@ -618,7 +634,7 @@ module enqueue
             record.drop <= malformed | reaches_limit;
             record.doomed <= ingress_head_doom | (presented_valid & (presented_flow == ingress_head.flow));
             record.tag <= next_tag;
-            next_tag <= next_tag + 2'd1;
+            next_tag <= next_tag + 3'd1;
         end else begin
             queue_held <= queue_stage_valid & !queue_leave;
             record_started <= 1'b0;
@@ -730,11 +746,14 @@ module enqueue
     end
 
     // Write the descriptor
-    // A packet that waits for the entry of an older packet of its flow in the queue stage writes its descriptor early,
-    // with that packet as its previous packet. If that packet is dropped instead of queued, the write is repeated.
+    // A packet that waits for the entry of an older packet of its flow in the staging slot or the queue stage writes
+    // its descriptor early, with the younger of them as its previous packet. If that packet is dropped instead of
+    // queued, the write is repeated.
     assign describe_pending = describe_valid & (describe_packet.entry_state == ENTRY_PENDING);
-    assign describe_early = describe_pending & queue_stage_valid & (queue_packet.flow == describe_packet.flow)
-                          & !queue_packet.drop & !queue_packet.doomed;
+    assign staging_same_flow = staging_valid & (staging_packet.flow == describe_packet.flow);
+    assign elder_packet = staging_same_flow ? staging_packet : queue_packet;
+    assign describe_early = describe_pending & (staging_same_flow | (queue_stage_valid & (queue_packet.flow == describe_packet.flow)))
+                          & !elder_packet.drop & !elder_packet.doomed;
 
     // Write from the flow-table output while the entry arrives
     // A read that a queuing delayed brings the entry a cycle late. Waiting for the registered entry would then put the
@@ -746,8 +765,8 @@ module enqueue
         new_descriptor.length = describe_packet.length;
         new_descriptor.flow = describe_packet.flow;
         if (describe_pending) begin
-            new_descriptor.epoch = queue_packet.entry.epoch;
-            new_descriptor.previous = queue_packet.head;
+            new_descriptor.epoch = elder_packet.entry.epoch;
+            new_descriptor.previous = elder_packet.head;
         end else if (describe_reading) begin
             new_descriptor.epoch = read_entry.epoch;
             new_descriptor.previous = (read_entry.count != '0) ? read_entry.tail : describe_packet.head;
@@ -766,7 +785,7 @@ module enqueue
 
     // Follow an older packet of the flow in its queuing cycle
     // That packet is the chain's tail from this cycle on, so this packet takes the entry that it writes and its class.
-    assign describe_follow = describe_pending & table_write_grant & (queue_packet.flow == describe_packet.flow);
+    assign describe_follow = describe_pending & table_write_grant & (queue_packet.flow == describe_packet.flow) & !staging_same_flow;
 
     // Choose the class
     // The chain's tail is still queued exactly when the chain is not empty and the flow's queued flag is set. The
@@ -786,13 +805,35 @@ module enqueue
         end
     end
 
-    // Move on to the queue stage
+    // Move on to the queue stage, or to the staging slot while the queue stage holds a packet
+    // The staging slot keeps a wait of the queue stage off the descriptor stage, whose writes share the descriptor
+    // macro with the dequeue's start reads in alternate cycles and cannot make up a lost cycle.
+    assign staging_leave = staging_valid & (!queue_stage_valid | queue_leave);
     assign describe_leave = (describe_ready | describe_follow)
                           & (describe_packet.drop | describe_packet.doomed | described_now)
-                          & (!queue_stage_valid | queue_leave);
+                          & (!staging_valid | staging_leave);
+    assign describe_to_queue = describe_leave & !staging_valid & (!queue_stage_valid | queue_leave);
     assign describe_accept = !describe_valid | describe_leave;
     assign describe_resolve = describe_valid & (describe_packet.entry_state == ENTRY_PENDING) & queue_leave
-                            & (queue_packet.flow == describe_packet.flow);
+                            & (queue_packet.flow == describe_packet.flow) & !staging_same_flow;
+
+    // Give the leaving packet its class and its latest entry
+    always_comb begin
+        describe_out = describe_packet;
+        describe_out.traffic_class = chosen_class;
+        if (describe_follow) begin
+            describe_out.entry = new_entry;
+            describe_out.entry_state = ENTRY_VALID;
+        end
+        if (presented_valid & (presented_flow == describe_packet.flow)) begin
+            describe_out.doomed = 1'b1;
+        end
+
+        // Take a bump that meets the move, because a dropped packet hands its entry on to the next one
+        if (bump_valid & (bump_flow == describe_packet.flow)) begin
+            describe_out.entry = bump_entry;
+        end
+    end
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
@@ -849,6 +890,39 @@ module enqueue
         end
     end
 
+    // Keep the staging packet up to date
+    assign staging_tail_left = flow_clear_valid & (flow_clear == staging_packet.flow);
+
+    always_comb begin
+        staging_kept = staging_packet;
+        if (presented_valid & (presented_flow == staging_packet.flow)) begin
+            staging_kept.doomed = 1'b1;
+        end
+        if (bump_valid & (bump_flow == staging_packet.flow)) begin
+            staging_kept.entry = bump_entry;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            staging_valid <= 1'b0;
+            staging_packet <= '0;
+            staging_tail_queued <= 1'b0;
+        end else if (describe_leave & !describe_to_queue) begin
+            staging_valid <= 1'b1;
+            staging_packet <= describe_out;
+            staging_tail_queued <= tail_queued;
+        end else begin
+            if (staging_leave) begin
+                staging_valid <= 1'b0;
+            end
+            staging_packet <= staging_kept;
+            if (staging_tail_left) begin
+                staging_tail_queued <= 1'b0;
+            end
+        end
+    end
+
     // Write the flow entry and queue the packet in the same cycle
     always_comb begin
         new_entry = queue_packet.entry;
@@ -885,11 +959,23 @@ module enqueue
         end
     end
 
+    // Find it again for a packet from the staging slot
+    // A packet that is queued in the same cycle becomes the tail of its class.
+    assign staging_tail_bank = (table_write_grant & (queue_packet.traffic_class == staging_packet.traffic_class))
+                             ? queue_packet.head[10:8] : class_tail[staging_packet.traffic_class][10:8];
+
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             queue_tail_bank <= '0;
             queue_class_hit <= '0;
-        end else if (describe_leave) begin
+        end else if (staging_leave) begin
+            for (int b = 0; b < BANKS; b++) begin
+                queue_tail_bank[b] <= staging_tail_bank == 3'(b);
+            end
+            for (int c = 0; c < CLASSES; c++) begin
+                queue_class_hit[c] <= staging_packet.traffic_class == 3'(c);
+            end
+        end else if (describe_to_queue) begin
             for (int b = 0; b < BANKS; b++) begin
                 queue_tail_bank[b] <= chosen_tail_bank == 3'(b);
             end
@@ -935,22 +1021,14 @@ module enqueue
             purged_event <= '0;
         end else begin
             purged_event <= {1'b0, job_accept & queue_packet.doomed & !queue_packet.drop} + {1'b0, discard_ok & !receiving};
-            if (describe_leave) begin
+            if (staging_leave) begin
                 queue_stage_valid <= 1'b1;
-                queue_packet <= describe_packet;
-                queue_packet.traffic_class <= chosen_class;
+                queue_packet <= staging_kept;
+                queue_tail_queued <= staging_tail_queued & !staging_tail_left;
+            end else if (describe_to_queue) begin
+                queue_stage_valid <= 1'b1;
+                queue_packet <= describe_out;
                 queue_tail_queued <= tail_queued;
-                if (describe_follow) begin
-                    queue_packet.entry <= new_entry;
-                    queue_packet.entry_state <= ENTRY_VALID;
-                end
-                if (presented_valid & (presented_flow == describe_packet.flow)) begin
-                    queue_packet.doomed <= 1'b1;
-                end
-                // Take a bump that meets the move, because a dropped packet hands its entry on to the next one
-                if (bump_valid & (bump_flow == describe_packet.flow)) begin
-                    queue_packet.entry <= bump_entry;
-                end
             end else begin
                 if (queue_leave) begin
                     queue_stage_valid <= 1'b0;
@@ -982,6 +1060,8 @@ module enqueue
         !(table_write_grant && (queue_packet.drop || queue_packet.doomed)));
     bump_meets_doomed_packet: assert property (@(posedge clock) disable iff (!reset_n)
         !(queue_stage_valid && bump_valid && bump_flow == queue_packet.flow && !queue_packet.doomed && !queue_packet.drop));
+    bump_meets_doomed_staging: assert property (@(posedge clock) disable iff (!reset_n)
+        !(staging_valid && bump_valid && bump_flow == staging_packet.flow && !staging_packet.doomed && !staging_packet.drop));
     entry_valid_when_queued: assert property (@(posedge clock) disable iff (!reset_n)
         !table_write_grant || queue_packet.entry_state == ENTRY_VALID);
     ready_after_init: assert property (@(posedge clock) disable iff (!reset_n)
@@ -993,11 +1073,19 @@ module enqueue
           && !describe_packet.drop && !describe_packet.doomed));
     tail_queued_only_in_chain: assert property (@(posedge clock) disable iff (!reset_n)
         !(queue_stage_valid && queue_tail_queued && queue_packet.entry.count == '0 && !queue_packet.doomed && !queue_packet.drop));
+    staging_tail_only_in_chain: assert property (@(posedge clock) disable iff (!reset_n)
+        !(staging_valid && staging_tail_queued && staging_packet.entry.count == '0 && !staging_packet.doomed && !staging_packet.drop));
     record_closed_when_received: assert property (@(posedge clock) disable iff (!reset_n)
         !(record_valid && !receiving && !record_closed));
     waiting_ahead_of_record: assert property (@(posedge clock) disable iff (!reset_n)
-        !waiting_valid || (record_valid && record.tag == waiting.tag + 2'd1));
+        !waiting_valid || (record_valid && record.tag == waiting.tag + 3'd1));
     waiting_behind_descriptor: assert property (@(posedge clock) disable iff (!reset_n)
-        !(waiting_valid && describe_valid) || (waiting.tag == describe_packet.tag + 2'd1));
+        !(waiting_valid && describe_valid) || (waiting.tag == describe_packet.tag + 3'd1));
+    descriptor_behind_staging: assert property (@(posedge clock) disable iff (!reset_n)
+        !(describe_valid && staging_valid) || (describe_packet.tag == staging_packet.tag + 3'd1));
+    staging_behind_queue_stage: assert property (@(posedge clock) disable iff (!reset_n)
+        !(staging_valid && queue_stage_valid) || (staging_packet.tag == queue_packet.tag + 3'd1));
+    staging_only_behind_queue_stage: assert property (@(posedge clock) disable iff (!reset_n)
+        !staging_valid || queue_stage_valid);
 
 endmodule

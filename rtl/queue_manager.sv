@@ -171,7 +171,7 @@ module queue_manager
     logic [BANKS-1:0] request_valid;
     logic [7:0]       request_address;
     logic [31:0]      request_word;
-    logic [1:0]       request_tag;
+    logic [2:0]       request_tag;
     logic [BANKS-1:0] append_valid;
     logic [7:0]       append_address;
     logic [31:0]      append_word;
@@ -181,7 +181,7 @@ module queue_manager
     logic [255:0]     bank_read_data [BANKS];
     logic [31:0]      bank_link_data [BANKS];
     logic [BANKS-1:0] buffer_valid;
-    logic [1:0]       buffer_tag [BANKS];
+    logic [2:0]       buffer_tag [BANKS];
     logic [BANKS-1:0] append_full;
 
     // Buffer banks

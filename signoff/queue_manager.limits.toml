@@ -89,6 +89,11 @@ max = 2.0
 figure = "bench_verdict_cycles"
 max = 4
 
-# Outline: 52% starting utilization of the netlist as it is placed, scan
-# flops included, 1.5 times as tall as wide. Its die area joins these
-# goals at the next RTL freeze.
+# Outline at the RTL freeze of 9d51609: 52% starting utilization of the
+# netlist as it is placed, scan flops included, 1.5 times as tall as wide,
+# 251.154 x 375.840 um (94,394 um2). The range of 1% each way takes one
+# 2.16 um step of the height and the few cells of a later fix.
+[[goal]]
+figure = "die_area_um2"
+min = 93450
+max = 95340

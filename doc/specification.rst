@@ -406,7 +406,7 @@ Bank choice
   candidates that it offers in the current cycle, because a bank's lowest-free register still shows an address taken
   in one cycle during the next. It also leaves out the bank of the last cell written, but only while another bank has
   a free cell, so that a buffer whose free cells all lie in that bank is still written. The pointer moves only when a
-  cell is written, to the bank written plus three banks (one at 6 banks, four at 7). Cells written in every cycle and
+  cell is written, to the bank written plus five banks (one at 6 banks, four at 7). Cells written in every cycle and
   one-cell packets written in every second cycle then both spread over all banks. A pointer that moved in every cycle
   would give one-cell packets only half the banks, and the heads of successive packets would share those link macros
   with their link words, appends and head reads, which fills the append entries.

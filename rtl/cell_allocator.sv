@@ -54,7 +54,7 @@ module cell_allocator #(
     // every cycle and one-cell packets written in every second cycle both spread over all banks. A pointer that moved
     // in every cycle would give one-cell packets only half the banks, and their link macros would fill the append
     // entries.
-    localparam int POINTER_STEP = (BANKS == 6) ? 1 : (BANKS == 7) ? 4 : 3;
+    localparam int POINTER_STEP = (BANKS == 6) ? 1 : (BANKS == 7) ? 4 : 5;
     localparam logic [2047:0] CELL_MASK = {{(2048 - CELLS){1'b0}}, {CELLS{1'b1}}};
 
     logic [2047:0]      free;

@@ -257,16 +257,25 @@ Faults found after sign-off
      - medium
      - A first cell that enters a held record sends its read with its write when the record's packet needs no read.
        Otherwise the record's first read for it gives way to the queue stage's write, as a first cell's read does.
-       Seed 26 of ``priority_burst`` at 7 banks still misses the bound once, so this finding stays open.
+       With that fix the bound was still missed at 6 banks, where a wait of the queue stage held the descriptor
+       stage and its write then lost a cycle to the dequeue's start read. A staging slot now takes a described packet
+       while the queue stage waits, so the descriptor stage keeps its write cycles (finding I).
      - ``priority_burst`` at 6, 7 and 8 banks
    * - I. With the fix of F, one-cell packets of 64 random flows in random classes run at one packet per two cycles
        each way at 6 banks. A one-cell packet in the queue stage waits two cycles for an append entry of its class
        tail's bank, the record keeps its closed packet, and the next one-cell packet waits for an empty record.
        ``in_ready`` is low in two cycles running, and a window of 4,000 cycles takes 1,999 packets.
      - medium
-     - A one-cell packet starts in a held record, whose packet moves on to the descriptor stage or the waiting slot,
-       after a cycle in which the queue stage held its packet, and not behind a packet that started in the cycle
-       before. It does not start there while only the descriptor stage waits, which would delay its queuing. Two
-       waits of the queue stage within a few cycles still cost a slot, in 17 of 588 windows of ``one_cell_rate`` at 6
-       banks over seeds 1 to 49, so this finding stays open.
+     - A staging slot between the descriptor and queue stages takes a packet whose descriptor is written while the
+       queue stage still holds an older one, so a wait of the queue stage no longer costs the descriptor stage a
+       write cycle. The cell allocator's pointer moves only when a cell is written, so one-cell packets, written in
+       every second cycle, spread over all banks. Moving in every cycle, it gave them only three of 6 banks, whose
+       link macros then filled their append entries in runs of waits longer than one slot takes.
      - ``one_cell_rate`` at 6, 7 and 8 banks
+   * - J. With the pointer of I moving only on a write and a step of three banks at 8 banks, cells written in every
+       cycle take only the odd banks, because the second candidate is always even. 4-cell packets at full rate each
+       way write banks 0, 2, 4 and 6 never, and four link macros carry every link write, append and head read.
+     - low
+     - The step is five banks at 8 banks (one at 6, four at 7), which spreads writes in every first to fourth cycle
+       over all banks.
+     - ``ingress_rate`` and ``random`` at 8 banks (rates only)

@@ -165,6 +165,15 @@ module queue_manager_tb;
     end
   end
 
+  // Hold the RTL's assertions off until the power-on reset reaches the logic
+  // The reset synchronizers sample rst_n on the clock, so for the first edges a random start state holds both a
+  // random internal reset and random pipeline registers, which the assertions must not judge.
+  initial begin
+    $assertoff;
+    #10;
+    $asserton;
+  end
+
   // Run hclk 0.08% slow from a random phase, so its edges sweep across clk's
   initial begin
     #0.001;

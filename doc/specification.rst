@@ -435,9 +435,16 @@ Closing
   again if that packet is dropped instead of queued. When that packet is queued from the queue stage, this packet
   leaves the descriptor stage in the same cycle, with the entry that the queuing writes. In the cycle in which the
   packet leaves the descriptor stage, the enqueue chooses its class from the entry and the flow's queued flag (see
-  `Queuing order and class choice`_). A packet that closes at its
-  first cell spends one cycle in the packet record, so that every packet enters the descriptor stage from the record
-  or the waiting slot.
+  `Queuing order and class choice`_).
+
+  While one-cell packets leave, the dequeue's start reads take every second cycle of the descriptor macro, and one-cell
+  packets that arrive back to back outrun the remaining cycles. The enqueue therefore claims the macro ahead of the
+  dequeue's start read in a cycle in which its ingress buffer holds three cells and the descriptor stage requests a
+  write. The dequeue starts its packet a cycle later. The ingress buffer is full only after three cells were accepted
+  faster than the write stage took them, so the claim ends once the enqueue has caught up.
+
+  A packet that closes at its first cell spends one cycle in the packet record, so that every packet enters the
+  descriptor stage from the record or the waiting slot.
 
 Queuing
   In the queue stage the packet asks for its flow-table write once all its link words have been written. Each packet's
@@ -492,7 +499,7 @@ Start, cycle s
   The dequeue starts the selected packet only when all of these hold:
 
   * the egress has room for one more cell (see Egress storage below),
-  * the walker does not hold the descriptor macro,
+  * the walker does not hold the descriptor macro, and the enqueue does not claim it (see `Enqueue`_, Closing),
   * no head is in its check cycle, and no chase of body cells continues or is paused,
   * the reclaim's job queue holds at most two jobs, the dequeue's own job register is empty, and no cut produces a
     job in this cycle.
@@ -909,7 +916,8 @@ flow-table macro.
    * - Resource
      - Priority
    * - Descriptor
-     - walker hop, dequeue start read, enqueue descriptor write
+     - walker hop, enqueue descriptor write while the ingress buffer is full, dequeue start read, enqueue descriptor
+       write
    * - Flow table (each)
      - walker intake (read and write), table initializer, enqueue read repeated by the descriptor stage, the waiting
        slot or the record, enqueue write, enqueue read of a first cell (with its write, or the record's first read of a

@@ -45,6 +45,7 @@ module dequeue
 
     // Descriptor
     input  logic             walker_descriptor_active,
+    input  logic             enqueue_claim,
     output logic             descriptor_read,
     output logic [10:0]      descriptor_address,
     input  logic [38:0]      descriptor_read_data,
@@ -223,8 +224,9 @@ module dequeue
     assign resume_now = paused & !paused_drop & room;
 
     // Start a packet
-    // Every condition is a register, so the descriptor, the flags and the class queue see the start early.
-    assign start_now = start_valid & room & !walker_descriptor_active
+    // Every condition is a register, or the enqueue's claim made from its registers, so the descriptor, the flags and
+    // the class queue see the start early.
+    assign start_now = start_valid & room & !walker_descriptor_active & !enqueue_claim
                      & !(arrival & arrival_head) & !continue_body & !paused
                      & job_room & !job_valid & !body_job;
 

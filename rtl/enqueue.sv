@@ -75,6 +75,7 @@ module enqueue
     output logic [10:0]      descriptor_address,
     output logic [38:0]      descriptor_data,
     input  logic             descriptor_grant,
+    output logic             descriptor_claim,
     output logic             table_read_request,
     output logic [11:0]      table_read_flow,
     output logic             table_read_retry,
@@ -146,6 +147,7 @@ module enqueue
     ingress_cell_t   data_head;
     logic            ingress_head_valid;
     logic            ingress_head_doom;
+    logic            ingress_full;
 
     // Receive state and the packet record
     logic            receiving;
@@ -272,12 +274,14 @@ module enqueue
     always_ff @(posedge clock) begin
         if (!reset_n) begin
             in_ready <= 1'b0;
+            ingress_full <= 1'b0;
             expect_first <= 1'b1;
             write_pointer <= '0;
             cells_in_event <= 1'b0;
             packets_in_event <= 1'b0;
         end else begin
             in_ready <= init_done & ((32'(buffer_count) + 32'(in_ready)) <= 2);
+            ingress_full <= (32'(buffer_count) + 32'(accept) - 32'(take)) == 3;
             cells_in_event <= accept;
             packets_in_event <= accept & in_end;
             if (accept) begin
@@ -780,6 +784,12 @@ module enqueue
 
     assign descriptor_request = (describe_ready | describe_reading | describe_early) & !describe_packet.drop & !describe_packet.doomed & !described;
     assign described_now = described | descriptor_grant;
+
+    // Claim the descriptor macro ahead of the dequeue's start while the ingress buffer is full
+    // One-cell packets that arrive back to back outrun one descriptor write every second cycle, which is all that the
+    // dequeue's start reads leave, and the last of them would be queued too late for the priority bound. The dequeue
+    // then starts a cycle later.
+    assign descriptor_claim = ingress_full & descriptor_request;
     assign descriptor_address = describe_packet.head;
     assign descriptor_data = new_descriptor;
 

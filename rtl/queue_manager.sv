@@ -481,6 +481,7 @@ module queue_manager
     logic        dequeue_descriptor_read;
     logic [10:0] dequeue_descriptor_address;
     logic        enqueue_descriptor_request;
+    logic        enqueue_descriptor_claim;
     logic [10:0] enqueue_descriptor_address;
     logic [38:0] enqueue_descriptor_data;
     logic        enqueue_descriptor_grant;
@@ -728,6 +729,7 @@ module queue_manager
         .queue_class         (queue_class),
         .queue_link          (queue_link),
         .descriptor_request  (enqueue_descriptor_request),
+        .descriptor_claim    (enqueue_descriptor_claim),
         .descriptor_address  (enqueue_descriptor_address),
         .descriptor_data     (enqueue_descriptor_data),
         .descriptor_grant    (enqueue_descriptor_grant),
@@ -793,6 +795,7 @@ module queue_manager
         .free_valid              (free_valid[0]),
         .free_cell               (free_cell[0]),
         .walker_descriptor_active(walker_descriptor_active),
+        .enqueue_claim           (enqueue_descriptor_claim),
         .descriptor_read         (dequeue_descriptor_read),
         .descriptor_address      (dequeue_descriptor_address),
         .descriptor_read_data    (descriptor_read_data),

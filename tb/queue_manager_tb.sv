@@ -1243,6 +1243,8 @@ module queue_manager_tb;
         "withdrawn_verdict": test_withdrawn_verdict();
         "priority_burst": test_priority_burst();
         "one_cell_rate": test_one_cell_rate();
+        "one_cell_backlog": test_one_cell_backlog();
+        "priority_one_cell": test_priority_one_cell();
         default: fail($sformatf("no test named %s", test));
       endcase
     end

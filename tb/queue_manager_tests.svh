@@ -1867,6 +1867,18 @@
     end
   endtask
 
+  // One-cell packets of many flows behind deep backlogs
+  // The windows are those of the one-cell rate test, with holds of 900 to 1,000 cycles, so that up to 500 cells of
+  // mixed classes wait and 1,025 cells stay free at 6 banks. A lost cycle is rare, and it comes while the dequeue
+  // works through the backlog's classes, in the first 2,000 cycles or so after the egress opens, so the test counts
+  // 120 windows of 2,000 cycles.
+  task automatic test_one_cell_backlog();
+    for (int round = 0; round < 120; round++) begin
+      foreach (rate_flows[i]) rate_flows[i] = $urandom_range(12'h7FF);
+      ingress_window(4, 1, 1, 2000, $urandom_range(1000, 900));
+    end
+  endtask
+
   // Mix 0 takes three flows of one parity and a random class for each packet. Mix 1 sends half its packets on one
   // flow in class 0, which holds the backlog, and half on two flows in class 7, whose queue keeps running dry. Mix 2
   // takes four flows of one parity in classes 0, 3, 5 and 7. Mix 3 spreads its packets over sixteen flows, each in a
@@ -2125,8 +2137,8 @@
   // at each delay from 0 to 15 cycles after the egress opens.
   int unsigned burst_packets[$];
 
-  function automatic int priority_flow(int cls, int index);
-    return 12'h410 + 16 * cls + index;
+  function automatic int priority_flow(int cls, int index, int base = 12'h410);
+    return base + 16 * cls + index;
   endfunction
 
   function automatic int unsigned burst_packet(int flow, int cls, int cells);
@@ -2136,16 +2148,26 @@
     return id;
   endfunction
 
-  task automatic priority_backlog();
+  // Offer packets of classes 0 to 2 back to back for a number of cycles, as burst packets when listed is set
+  task automatic priority_background(int cycles, int shortest, int longest, int base, int flows, bit listed);
     int cls;
-    set_eg_ready(0);
-    for (int i = 0; i < 40; i++) begin
+    int flow;
+    int cells;
+    for (int i = 0; i < cycles; i++) begin
       while (ingress_queue.size() < 2) begin
         cls = $urandom_range(2);
-        void'(send(priority_flow(cls, $urandom_range(15)), cls, $urandom_range(3, 1)));
+        flow = priority_flow(cls, $urandom_range(flows - 1), base);
+        cells = $urandom_range(longest, shortest);
+        if (listed) void'(burst_packet(flow, cls, cells));
+        else void'(send(flow, cls, cells));
       end
       tick();
     end
+  endtask
+
+  task automatic priority_backlog(int cycles = 40, int longest = 3, int base = 12'h410, int flows = 16);
+    set_eg_ready(0);
+    priority_background(cycles, 1, longest, base, flows, 0);
     set_eg_ready(100);
   endtask
 
@@ -2170,8 +2192,6 @@
     longint checked_before;
     longint a;
     int cls;
-    int judged[string];
-    string result;
     string what;
     string listed;
 
@@ -2211,26 +2231,121 @@
       priority_drain($sformatf("priority bound, random burst %0d", round));
     end
     check_at_rest("priority bound after bursts");
+    void'(priority_judged("priority bound", targets, checked_before));
+  endtask
 
-    // Every burst packet above class 0 must have been judged, and none excused
+  // Every burst packet above class 0 must have been judged, and none excused
+  // Returns the number of burst packets that the model judged against the later starts.
+  function automatic int priority_judged(string what, int unsigned targets[$], longint checked_before);
+    int judged[string];
+    string result;
+    string listed;
     foreach (burst_packets[i]) begin
       if (model.egress_class_of(burst_packets[i]) <= 0) continue;
       result = model.priority_result_of(burst_packets[i]);
       if (result == "") result = "not judged";
       judged[result] = judged.exists(result) ? judged[result] + 1 : 1;
       if (result != "checked" && result != "started by a + 11" && result != "missed") begin
-        fail($sformatf("priority bound: %s of a burst was not checked (%s)", model.describe(model.by_id[burst_packets[i]]),
+        fail($sformatf("%s: %s of a burst was not checked (%s)", what, model.describe(model.by_id[burst_packets[i]]),
                        result));
       end
     end
     foreach (targets[i]) begin
       result = model.priority_result_of(targets[i]);
       if (result != "checked" && result != "started by a + 11" && result != "missed") begin
-        fail($sformatf("priority bound: P of fixed burst %0d was not checked (%s)", i, result));
+        fail($sformatf("%s: P of a fixed burst, %s, was not checked (%s)", what, model.describe(model.by_id[targets[i]]),
+                       result));
       end
     end
     listed = "";
     foreach (judged[key]) listed = {listed, $sformatf(", %s %0d", key, judged[key])};
-    note($sformatf("priority bound: %0d burst packets, %0d checked against later starts%s", burst_packets.size(),
+    note($sformatf("%s: %0d burst packets, %0d checked against later starts%s", what, burst_packets.size(),
                    model.priority_checked - checked_before, listed));
+    return (judged.exists("checked") ? judged["checked"] : 0) + (judged.exists("missed") ? judged["missed"] : 0);
+  endfunction
+
+  // Priority bound after bursts of one-cell packets
+  // Each round holds the egress low for 60 cycles while packets of one and two cells in classes 0 to 2 arrive back
+  // to back, and then opens it. Packets of two and three cells in those classes keep the ingress busy for up to 15
+  // more cycles, which leaves the ingress buffer nearly empty. A two-cell packet of class 3 to 7 and 4 to 12
+  // one-cell packets of random classes follow, so several one-cell packets are accepted in consecutive cycles. They
+  // take the descriptor macro in every second cycle while the dequeue starts packets of the backlog, so the last of
+  // them waits longest for its queuing. Six packets of classes 0 to 2 follow the burst. Flow 0xC5C + 16 x class + k,
+  // for k from 0 to 3, always carries that class, and fewer than 100 cells are in use, so the priority bound applies
+  // to every packet whose last cell is accepted after the egress opens. Every fourth round sends one fixed burst
+  // instead, at the delays from 0 to 15 cycles in turn. A miss is rare, so the test runs 6,000 rounds and judges
+  // them at rest after every 1,000.
+  task automatic test_priority_one_cell();
+    int unsigned fixed[7];
+    int unsigned targets[$];
+    longint checked_before;
+    longint a;
+    int cls;
+    int judged;
+    int rounds;
+    bit fixed_round;
+    string what;
+    string listed;
+
+    checked_before = model.priority_checked;
+    burst_packets.delete();
+    judged = 0;
+    rounds = 6000;
+    for (int round = 0; round < rounds; round++) begin
+      fixed_round = (round % 4 == 0);
+      if (fixed_round) what = $sformatf("priority bound, fixed one-cell burst %0d cycles after the egress opens, round %0d",
+                                        (round / 4) % 16, round);
+      else what = $sformatf("priority bound, one-cell burst %0d", round);
+
+      // Backlog, then two- and three-cell packets with the egress open
+      priority_backlog(60, 2, 12'hC5C, 4);
+      priority_background(fixed_round ? (round / 4) % 16 : $urandom_range(15), 2, 3, 12'hC5C, 4, 1);
+
+      // Send the fixed burst around a one-cell class-6 packet P of flow 0xCBD, or one-cell packets of random classes
+      // behind a two-cell packet
+      if (fixed_round) begin
+        fixed[0] = burst_packet(12'hC9C, 4, 2);
+        fixed[1] = burst_packet(12'hC8F, 3, 1);
+        fixed[2] = burst_packet(12'hC9F, 4, 1);
+        fixed[3] = burst_packet(12'hC8D, 3, 1);
+        fixed[4] = burst_packet(12'hCBD, 6, 1);
+        fixed[5] = burst_packet(12'hC7C, 2, 1);
+        fixed[6] = burst_packet(12'hCCD, 7, 1);
+        targets.push_back(fixed[4]);
+      end else begin
+        cls = $urandom_range(7, 3);
+        void'(burst_packet(priority_flow(cls, $urandom_range(3), 12'hC5C), cls, 2));
+        repeat ($urandom_range(12, 4)) begin
+          cls = $urandom_range(7);
+          void'(burst_packet(priority_flow(cls, $urandom_range(3), 12'hC5C), cls, 1));
+        end
+      end
+
+      // Low classes after the burst
+      repeat (6) begin
+        cls = $urandom_range(2);
+        void'(burst_packet(priority_flow(cls, $urandom_range(3), 12'hC5C), cls, $urandom_range(3, 1)));
+      end
+      priority_drain(what);
+      if (fixed_round && round < 64) begin
+        a = model.by_id[fixed[4]].last_cycle;
+        listed = "";
+        foreach (fixed[k]) listed = {listed, $sformatf(" %0d", model.by_id[fixed[k]].last_cycle - a)};
+        note($sformatf("%s: P's last cell at cycle a = %0d, its first cell sent at a + %0d; last cells of the burst at a +%s",
+                       what, a, model.first_transfer_cycle(fixed[4]) - a, listed));
+      end
+
+      // Judge every 1,000 rounds at rest
+      if (round % 1000 == 999) begin
+        what = $sformatf("priority bound, one-cell bursts to round %0d", round);
+        check_at_rest(what);
+        judged += priority_judged(what, targets, checked_before);
+        burst_packets.delete();
+        targets.delete();
+        checked_before = model.priority_checked;
+      end
+    end
+    note($sformatf("priority bound: %0d packets of one-cell bursts judged against later starts in %0d rounds", judged,
+                   rounds));
+    if (judged == 0) fail("priority bound: no packet of the one-cell bursts was judged against later starts");
   endtask

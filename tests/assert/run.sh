@@ -74,10 +74,13 @@ compile 7 "$build/obj_banks7" +define+QM_BANKS=7
 # Run the random and cases tests at 8 banks, and the rate, withdrawn-verdict and priority tests at every bank count
 runs=("obj +test=random +seed=1" "obj +test=random +seed=2" "obj +test=random +seed=3" "obj +test=cases"
       "obj +test=ingress_rate" "obj +test=withdrawn_verdict" "obj +test=priority_burst" "obj +test=one_cell_rate"
+      "obj +test=one_cell_backlog" "obj +test=priority_one_cell"
       "obj_banks6 +test=ingress_rate" "obj_banks6 +test=withdrawn_verdict"
       "obj_banks6 +test=priority_burst" "obj_banks6 +test=one_cell_rate"
+      "obj_banks6 +test=one_cell_backlog" "obj_banks6 +test=priority_one_cell"
       "obj_banks7 +test=ingress_rate" "obj_banks7 +test=withdrawn_verdict"
-      "obj_banks7 +test=priority_burst" "obj_banks7 +test=one_cell_rate")
+      "obj_banks7 +test=priority_burst" "obj_banks7 +test=one_cell_rate"
+      "obj_banks7 +test=one_cell_backlog" "obj_banks7 +test=priority_one_cell")
 failures=0
 for entry in "${runs[@]}"; do
     obj=${entry%% *}

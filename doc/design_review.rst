@@ -4,17 +4,18 @@ Queue Manager Design Review
 
 The plan of the queue manager was reviewed against the requirements before design work, by working concrete cases
 through it. The revised plan was reviewed a second time, and the protocol models found two more faults. Two faults of
-the signed-off RTL, and two of their first fix, were found by testbench runs. Each fault is listed below with its failing case, its severity, the
-fix that is now in the Queue Manager Specification, and the runs that cover it.
+the signed-off RTL, and two of their first fix, were found by testbench runs, and a review of the staging slot and the
+allocator's pointer found one more. Each fault is listed below with its failing case, its severity, the fix that is now
+in the Queue Manager Specification, and the runs that cover it.
 
-The testbench runs are ``workload``, ``random`` (seeds 1 to 3), ``buffer``, ``upper_heads``, ``registers``,
-``resets``, ``reset_events``, ``crossing``, ``review_a``, ``review_b``, ``cases``, ``ingress_rate``, ``one_cell_rate``,
-``withdrawn_verdict`` and ``priority_burst``. You select one with ``+test=NAME``, several with a comma list, and a
-seed with ``+seed=N``. The reference model of the testbench checks the port rules of the Queue Manager Interface in
-each run, and each run ends with a check at rest that credits and transfers add up to the accepted cells. The
-messages model and the pipeline model are the Murphi models of the specification, section Protocol models. A finding
-is closed only when its runs pass. On the RTL of the commit that states this, every run passes. Both Murphi models
-pass.
+The testbench runs are ``workload``, ``random`` (seeds 1 to 3), ``buffer``, ``upper_heads``, ``registers``, ``resets``,
+``reset_events``, ``crossing``, ``review_a``, ``review_b``, ``cases``, ``ingress_rate``, ``one_cell_rate``,
+``one_cell_backlog``, ``withdrawn_verdict``, ``priority_burst`` and ``priority_one_cell``. You select one with
+``+test=NAME``, several with a comma list, and a seed with ``+seed=N``. The reference model of the testbench checks the
+port rules of the Queue Manager Interface in each run, and each run ends with a check at rest that credits and transfers
+add up to the accepted cells. The messages model and the pipeline model are the Murphi models of the specification,
+section Protocol models. A finding is closed only when its runs pass. On the RTL of the commit that states this, every
+run passes except ``priority_one_cell`` in some seeds (finding H). The Murphi models were not run again on it.
 
 Review of the plan
 ==================
@@ -259,8 +260,13 @@ Faults found after sign-off
        Otherwise the record's first read for it gives way to the queue stage's write, as a first cell's read does.
        With that fix the bound was still missed at 6 banks, where a wait of the queue stage held the descriptor
        stage and its write then lost a cycle to the dequeue's start read. A staging slot now takes a described packet
-       while the queue stage waits, so the descriptor stage keeps its write cycles (finding I).
-     - ``priority_burst`` at 6, 7 and 8 banks
+       while the queue stage waits, so the descriptor stage keeps its write cycles (finding I). A two-cell packet and
+       four one-cell packets accepted back to back still need five descriptor writes, which came one cycle too late
+       in one of the two phases of the dequeue's start reads. The enqueue therefore claims the descriptor macro ahead
+       of the dequeue's start read while its ingress buffer is full. Bursts whose flows share one flow-table macro
+       still miss the bound, once or twice in 6,000 rounds of ``priority_one_cell`` in 3, 4 and 1 of 20 seeds at 6,
+       7 and 8 banks, so this finding stays open.
+     - ``priority_burst`` and ``priority_one_cell`` at 6, 7 and 8 banks
    * - I. With the fix of F, one-cell packets of 64 random flows in random classes run at one packet per two cycles
        each way at 6 banks. A one-cell packet in the queue stage waits two cycles for an append entry of its class
        tail's bank, the record keeps its closed packet, and the next one-cell packet waits for an empty record.
@@ -271,7 +277,7 @@ Faults found after sign-off
        write cycle. The cell allocator's pointer moves only when a cell is written, so one-cell packets, written in
        every second cycle, spread over all banks. Moving in every cycle, it gave them only three of 6 banks, whose
        link macros then filled their append entries in runs of waits longer than one slot takes.
-     - ``one_cell_rate`` at 6, 7 and 8 banks
+     - ``one_cell_rate`` and ``one_cell_backlog`` at 6, 7 and 8 banks
    * - J. With the pointer of I moving only on a write and a step of three banks at 8 banks, cells written in every
        cycle take only the odd banks, because the second candidate is always even. 4-cell packets at full rate each
        way write banks 0, 2, 4 and 6 never, and four link macros carry every link write, append and head read.

@@ -55,10 +55,10 @@ mutant-case:
 # The listed-miss filter of the assertion runs must pass a log that misses only the priority bound, and fail one
 # with another failure
 listed-miss-case:
-	bash tests/assert/listed_miss.sh tests/cases/listed_miss_bound_only.log
-	@if bash tests/assert/listed_miss.sh tests/cases/listed_miss_other_failure.log; then \
-	  echo "listed-miss-case: FAIL, listed_miss passed tests/cases/listed_miss_other_failure.log"; exit 1; \
-	else echo "listed-miss-case: listed_miss fails on tests/cases/listed_miss_other_failure.log, as it should"; fi
+	bash tests/assert/listed_miss.sh tests/cases/listed_miss_bound_only.txt
+	@if bash tests/assert/listed_miss.sh tests/cases/listed_miss_other_failure.txt; then \
+	  echo "listed-miss-case: FAIL, listed_miss passed tests/cases/listed_miss_other_failure.txt"; exit 1; \
+	else echo "listed-miss-case: listed_miss fails on tests/cases/listed_miss_other_failure.txt, as it should"; fi
 
 # Wire estimates against extraction on the routed design, and the fitted layer RC
 wire_correlation: $(QM_BUILD)/5_3_eco.odb

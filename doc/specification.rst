@@ -439,9 +439,12 @@ Closing
 
   While one-cell packets leave, the dequeue's start reads take every second cycle of the descriptor macro, and one-cell
   packets that arrive back to back outrun the remaining cycles. The enqueue therefore claims the macro ahead of the
-  dequeue's start read in a cycle in which its ingress buffer holds three cells and the descriptor stage requests a
-  write. The dequeue starts its packet a cycle later. The ingress buffer is full only after three cells were accepted
-  faster than the write stage took them, so the claim ends once the enqueue has caught up.
+  dequeue's start read in a cycle in which its ingress buffer holds three cells, the walker did not hold the macro in
+  the cycle before, and the descriptor stage holds a packet whose flow entry is known and whose descriptor is not yet
+  written. The dequeue starts its packet a cycle later. The claim is made of registers alone, because it reaches the
+  dequeue's start. The ingress buffer is full only after three cells were accepted faster than the write stage took
+  them, so the claim ends once the enqueue has caught up, and the cycle after each walk's access stays with the dequeue,
+  so that walks in a row do not stop the egress.
 
   A packet that closes at its first cell spends one cycle in the packet record, so that every packet enters the
   descriptor stage from the record or the waiting slot.

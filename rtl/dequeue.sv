@@ -224,7 +224,7 @@ module dequeue
     assign resume_now = paused & !paused_drop & room;
 
     // Start a packet
-    // Every condition is a register, or the enqueue's claim made from its registers, so the descriptor, the flags and
+    // Every condition is a register, or the enqueue's claim made of a few registers, so the descriptor, the flags and
     // the class queue see the start early.
     assign start_now = start_valid & room & !walker_descriptor_active & !enqueue_claim
                      & !(arrival & arrival_head) & !continue_body & !paused

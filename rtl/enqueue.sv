@@ -76,6 +76,7 @@ module enqueue
     output logic [38:0]      descriptor_data,
     input  logic             descriptor_grant,
     output logic             descriptor_claim,
+    input  logic             walker_descriptor_active,
     output logic             table_read_request,
     output logic [11:0]      table_read_flow,
     output logic             table_read_retry,
@@ -148,6 +149,7 @@ module enqueue
     logic            ingress_head_valid;
     logic            ingress_head_doom;
     logic            ingress_full;
+    logic            walk_before;
 
     // Receive state and the packet record
     logic            receiving;
@@ -275,6 +277,7 @@ module enqueue
         if (!reset_n) begin
             in_ready <= 1'b0;
             ingress_full <= 1'b0;
+            walk_before <= 1'b0;
             expect_first <= 1'b1;
             write_pointer <= '0;
             cells_in_event <= 1'b0;
@@ -282,6 +285,7 @@ module enqueue
         end else begin
             in_ready <= init_done & ((32'(buffer_count) + 32'(in_ready)) <= 2);
             ingress_full <= (32'(buffer_count) + 32'(accept) - 32'(take)) == 3;
+            walk_before <= walker_descriptor_active;
             cells_in_event <= accept;
             packets_in_event <= accept & in_end;
             if (accept) begin
@@ -788,8 +792,11 @@ module enqueue
     // Claim the descriptor macro ahead of the dequeue's start while the ingress buffer is full
     // One-cell packets that arrive back to back outrun one descriptor write every second cycle, which is all that the
     // dequeue's start reads leave, and the last of them would be queued too late for the priority bound. The dequeue
-    // then starts a cycle later.
-    assign descriptor_claim = ingress_full & descriptor_request;
+    // then starts a cycle later. The claim is taken from registers alone, because it reaches the dequeue's start and
+    // the bank choice, so it covers only a packet whose entry is known. The cycle after a walk's access stays with
+    // the dequeue, or walks in a row would take every free cycle and stop the egress.
+    assign descriptor_claim = ingress_full & !walk_before & describe_valid & (describe_packet.entry_state == ENTRY_VALID)
+                            & !describe_packet.drop & !describe_packet.doomed & !described;
     assign descriptor_address = describe_packet.head;
     assign descriptor_data = new_descriptor;
 

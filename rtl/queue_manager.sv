@@ -730,6 +730,7 @@ module queue_manager
         .queue_link          (queue_link),
         .descriptor_request  (enqueue_descriptor_request),
         .descriptor_claim    (enqueue_descriptor_claim),
+        .walker_descriptor_active(walker_descriptor_active),
         .descriptor_address  (enqueue_descriptor_address),
         .descriptor_data     (enqueue_descriptor_data),
         .descriptor_grant    (enqueue_descriptor_grant),

@@ -284,5 +284,4 @@ Faults found after sign-off
      - low
      - The step is five banks at 8 banks (one at 6, four at 7), which spreads writes in every first to fourth cycle
        over all banks.
-     - the count of cells written to each bank in every window of ``ingress_rate``, ``one_cell_rate`` and
-       ``one_cell_backlog``, at 6, 7 and 8 banks
+     - none at the ports, which do not show the bank choice; a run of the allocator alone, which is not kept

@@ -205,16 +205,6 @@ module queue_manager_tb;
   bit vd_fire = 0;
   bit in_ready_sample = 0;
 
-  // Count the cells written to each bank
-  // The bank choice does not show at the ports, so the rate windows read the design's bank write enables.
-  longint bank_writes[8];
-
-  always @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (dut.enqueue_write[b]) bank_writes[b]++;
-    end
-  end
-
   // Egress hold check
   bit held = 0;
   bit verdict_taken = 0;

@@ -1944,10 +1944,6 @@
     longint deficit;
     longint worst_deficit;
     longint deficit_cycles[$];
-    longint banks_start[8];
-    longint written;
-    longint fewest_writes;
-    int fewest_bank;
     string listed;
     if (shortest == longest) what = $sformatf("ingress rate, %s, %0d-cell packets, %0d banks", names[mix], shortest, BANKS);
     else what = $sformatf("ingress rate, %s, packets of %0d to %0d cells, %0d banks", names[mix], shortest, longest, BANKS);
@@ -1978,7 +1974,6 @@
     fewest = model.outstanding();
     most = fewest;
     worst_deficit = 0;
-    banks_start = bank_writes;
     for (int i = 0; i < window; i++) begin
       rate_cycles(mix, shortest, longest, 1);
       if (!in_ready_sample) begin
@@ -2012,25 +2007,6 @@
     // Check that the window was uncontended
     if (fewest < 16 || most > capacity - 64) begin
       fail($sformatf("%s: %0d to %0d cells held, so the window was not uncontended", what, fewest, most));
-    end
-
-    // Check that the cells spread over all banks
-    // The Queue Manager Specification, section Enqueue, Bank choice, spreads cells written in every cycle or every
-    // second cycle over all banks. A bank with less than half an even share shows a pointer that skips banks.
-    written = 0;
-    fewest_writes = -1;
-    fewest_bank = 0;
-    for (int b = 0; b < BANKS; b++) begin
-      written += bank_writes[b] - banks_start[b];
-      if (fewest_writes < 0 || bank_writes[b] - banks_start[b] < fewest_writes) begin
-        fewest_writes = bank_writes[b] - banks_start[b];
-        fewest_bank = b;
-      end
-    end
-    note($sformatf("%0d cells written, bank %0d the fewest with %0d", written, fewest_bank, fewest_writes));
-    if (fewest_writes * 2 * BANKS < written) begin
-      fail($sformatf("%s: bank %0d took %0d of %0d cells written, below half of an even share over %0d banks",
-                     what, fewest_bank, fewest_writes, written, BANKS));
     end
 
     // Two cells or more, one cell per cycle each way

@@ -501,3 +501,13 @@ Every figure rests on the SRAMs' typical-only views and is an estimate.
      - 0
      - 15,037 um2 of cells, 54.9%
      - frozen_layout.rst
+   * - Staging slot RTL, placement
+     - RTL and flow of 71689f6
+     - placed
+     - -380
+     - -302.6
+     - not timed
+     - not read
+     - not routed
+     - 14,094 um2 of cells, 54% by report_design_area
+     - staging_layout.rst

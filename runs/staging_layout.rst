@@ -1,0 +1,66 @@
+Layout of the RTL with the staging slot
+=======================================
+
+This is the layout run of the RTL frozen at commit 71689f6, which adds the staging slot, the allocator's new pointer
+and the descriptor claim (runs/closing_pipeline.rst), on the flow with its power grid on M8 and M9 only and the
+outline sized from the netlist as it is placed. ``make signoff SIGNOFF_FLAGS=--record`` started from synthesis in a
+checkout whose RTL and flow files are those of commit 71689f6. The stages run at their fixed thread counts. Setup is
+at SS and hold at the worst loaded corner, on each stage's own wire estimate, with 5% OCV, 10% on the SRAMs and the
+3% setup uncertainty. Every figure rests on the SRAMs' typical-only views and is an estimate.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Synthesized netlist
+     - 99,491 cells, 17,231 flops, 54 clock gates, 9.2% SLVT
+   * - Die
+     - 251.424 x 378.000 um, 95,038 um2
+   * - Core
+     - 247.104 x 373.680 um, 92,338 um2
+   * - Starting utilization
+     - 51.87%, 47,900 um2 of cells and macros with the scan flops
+
+The die area lies inside the limits' goal of 93,450 to 95,340 um2, which the freeze of 9d51609 set from its own
+outline of 94,394 um2. The height took one more 2.16 um step for the staging slot's flops.
+
+Stages
+------
+
+The last column gives the same stage of the RTL of commit 9d51609 on the same flow (runs/frozen_layout.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - RTL of 71689f6
+     - RTL of 9d51609
+   * - 3_place
+     - 21 min of global placement, WNS -379.9 ps (TNS -302.6 ns), 54%
+     - 22 min, WNS -450.6 ps (TNS -512.8 ns), 54%
+   * - 4_cts and later
+     - running when this record was written
+     - see runs/frozen_layout.rst
+
+After placement the worst path runs from a link macro's read data through the dequeue's chase and the enqueue's
+bank choice into the descriptor stage's load (``u_enqueue.describe_packet[65]``, -379.9 ps), then into the link
+macros' inputs (-312.4 ps on bank 1). That is the block's single-cycle loop from the link macros' outputs, as on
+the RTL of 9d51609, whose placement's worst path ended in the packet record.
+
+.. image:: staging_layout_place.png
+   :width: 320
+   :alt: Placed queue manager of the RTL with the staging slot
+
+The picture is the placement stage's drawing of this run's placed database (flow/place.tcl), without the power grid,
+scaled to half size and 64 colours.
+
+Not run yet
+-----------
+
+The tree stage, the routes, the routed repairs, the finish, sign-off, the scan flush, the kit-update ECO and the
+hand-off views. The chain takes about ten hours here, and ``make`` restarts it from the first stage whose inputs
+changed.

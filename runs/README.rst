@@ -511,3 +511,13 @@ Every figure rests on the SRAMs' typical-only views and is an estimate.
      - not routed
      - 14,094 um2 of cells, 54% by report_design_area
      - staging_layout.rst
+   * - Staging slot RTL, tree stage
+     - RTL and flow of 71689f6
+     - clock tree and its repairs
+     - -44
+     - -3.849
+     - -39.9 ps
+     - none on the tree stage's global route
+     - not routed
+     - 14,924 um2 of cells, 54.4%
+     - staging_layout.rst

@@ -42,7 +42,16 @@ The last column gives the same stage of the RTL of commit 9d51609 on the same fl
    * - 3_place
      - 21 min of global placement, WNS -379.9 ps (TNS -302.6 ns), 54%
      - 22 min, WNS -450.6 ps (TNS -512.8 ns), 54%
-   * - 4_cts and later
+   * - 4_cts_tree
+     - 369 s, setup -437.6 ps (TNS -617.2 ns), hold -95.7 ps
+     - 369 s, setup -535.4 ps (TNS -777.9 ns), hold -91.7 ps
+   * - 4_cts
+     - 2,150 s, setup -44.4 ps (TNS -3,849.1 ps), hold -39.9 ps (TNS -6,698.7 ps), 54.4%
+     - 2,162 s, setup -18.3 ps (TNS -1,748.0 ps), hold -43.2 ps (TNS -574.8 ps), 54.7%
+   * - 5_1_global_route
+     - 193 s, no overflow, setup -137.5 ps (TNS -41.0 ns), hold -78.5 ps (TNS -12.0 ns)
+     - 147 s, no overflow, setup -126.1 ps (TNS -35.0 ns), hold -15.8 ps
+   * - 5_2_global_repair and later
      - running when this record was written
      - see runs/frozen_layout.rst
 
@@ -58,9 +67,14 @@ the RTL of 9d51609, whose placement's worst path ended in the packet record.
 The picture is the placement stage's drawing of this run's placed database (flow/place.tcl), without the power grid,
 scaled to half size and 64 colours.
 
+The global route of the tree stage's database had no overflow and 1,719,951 um of wire, against 1,690,729 um on the
+RTL of 9d51609.
+Its hold figure is 62.7 ps worse than that run's at the same stage, and the repairs on global-route wires that come
+next have not ended yet, so the cause has not been read from the paths.
+
 Not run yet
 -----------
 
-The tree stage, the routes, the routed repairs, the finish, sign-off, the scan flush, the kit-update ECO and the
-hand-off views. The chain takes about ten hours here, and ``make`` restarts it from the first stage whose inputs
+The repairs on global-route wires, the detailed route, the routed repairs, the finish, sign-off, the scan flush, the
+kit-update ECO and the hand-off views. The chain takes about ten hours here, and ``make`` restarts it from the first stage whose inputs
 changed.

@@ -18,16 +18,16 @@ RTL and flow no longer build that layout.
 The RTL and the flow of this commit have changed since the last signed-off finish. The RTL, frozen at commit 71689f6,
 mends the faults seen at the ports (doc/design_review.rst, Faults found after sign-off), and the flow builds its power
 grid on M8 and M9 only and sizes the outline from the netlist as it is placed. The layout run of this RTL has started
-from synthesis and has run through placement (runs/staging_layout.rst). Its tree stage, routes, routed repairs,
-finish and sign-off have not run, so it is not signed off. The layout rows below therefore come from the last
-signed-off finish: the RTL of commit 666d6cf through the flow of commit 70322fc, and `signoff run
-signoff/queue_manager.toml --record` from the checkout of commit be758ba, which ended SIGNOFF PASS with 28 checks
-passed (runs/closure_route_patch.rst, runs/signoff.csv). The function rows come from the sign-off bench and the
-assertion runs of the RTL of 71689f6 (runs/closing_pipeline.rst).
+from synthesis and has run through the tree stage and its global route (runs/staging_layout.rst). Its repairs on
+global-route wires, detailed route, routed repairs, finish and sign-off have not run to their end, so it is not signed
+off. The layout rows below therefore come from the last signed-off finish: the RTL of commit 666d6cf through the flow of
+commit 70322fc, and `signoff run signoff/queue_manager.toml --record` from the checkout of commit be758ba, which ended
+SIGNOFF PASS with 28 checks passed (runs/closure_route_patch.rst, runs/signoff.csv). The function rows come from the
+sign-off bench and the assertion runs of the RTL of 71689f6 (runs/closing_pipeline.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk | 800 MHz at SS, 0.63 V, 100 C, 5% OCV | last finish: setup +11.2 ps at SS, +87.3 ps at TT, +124.2 ps at FF; present RTL and flow: -379.9 ps after placement (TNS -302.6 ns), later stages not run yet; RTL of 9d51609: -20.5 ps setup and -22.2 ps hold after detailed routing on extracted wires, +12.4 ps and +5.1 ps after the first routed repair's edits | runs/closure_route_patch.rst, runs/staging_layout.rst, runs/frozen_layout.rst |
+| clk | 800 MHz at SS, 0.63 V, 100 C, 5% OCV | last finish: setup +11.2 ps at SS, +87.3 ps at TT, +124.2 ps at FF; present RTL and flow: -379.9 ps after placement (TNS -302.6 ns), -44.4 ps setup and -39.9 ps hold after the tree stage, -137.5 ps and -78.5 ps on its global route before the repairs there, later stages not run yet; RTL of 9d51609: -20.5 ps setup and -22.2 ps hold after detailed routing on extracted wires, +12.4 ps and +5.1 ps after the first routed repair's edits | runs/closure_route_patch.rst, runs/staging_layout.rst, runs/frozen_layout.rst |
 | Hold | met at every corner | last finish: +10.1 ps at SS, +10.4 ps at TT, +9.5 ps at FF | runs/closure_route_patch.rst |
 | Port-register window | within 62.5 ps of the mean arrival | last finish: met (clocks check) | runs/closure_route_patch.rst |
 | Clock slew | at most 60 ps at TT | last finish: met (clocks check) | runs/closure_route_patch.rst |
@@ -38,7 +38,7 @@ assertion runs of the RTL of 71689f6 (runs/closing_pipeline.rst).
 | Egress rate | 1 cell per cycle, uncontended | 1.0000 | sign-off bench of the present RTL |
 | Walk | 1 hop every 2 cycles | 2.0 cycles per hop | sign-off bench of the present RTL |
 | Verdict effect | within 4 cycles | 2 cycles | sign-off bench of the present RTL |
-| Coverage | 90% of lines and branches | 100% of lines (1,151) and branches (475); 1 of 608 points left out with its reason | sign-off coverage check of the present RTL |
+| Coverage | 90% of lines and branches | 100% of lines (1,191) and branches (493); 1 of 631 points left out with its reason | sign-off coverage check of the present RTL |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30 (90%), and 18 of 20 in control logic (90%) | sign-off mutants check of the present RTL and bench |
 | Outline | 1.5 times as tall as wide, 52% at the start | present RTL and flow: 251.424 x 378.000 um die (95,038 um2, inside the limits' goal of 93,450 to 95,340 um2), 51.87% at the start with the scan flops; last finish: 247.914 x 371.520 um, about 53.4% at the start, because its flow swapped in the scan flops after sizing | runs/staging_layout.rst, runs/faults_grid_outline.rst |
 | Instances | about 100,000 plus 19 macros (first estimate 50,000) | present RTL: 99,491 cells after synthesis, with 19 macros; last finish: 113,450 placed | runs/staging_layout.rst, runs/closure_route_patch.rst |
@@ -90,8 +90,9 @@ um2), inside that goal. From here on an RTL change needs a reason from a report,
 
 Open (each is in signoff/pending or runs/):
 - The layout run of the present RTL, grid and outline (runs/staging_layout.rst): it started from synthesis with this
-  RTL and has run through placement. The tree stage, the routes, the routed repairs, the finish, sign-off, the scan
-  flush, the kit-update ECO and the hand-off views have not run. The run of the RTL of commit 9d51609 reached
+  RTL and has run through the tree stage and its global route, with no overflow. The repairs on global-route wires,
+  the detailed route, the routed repairs, the finish, sign-off, the scan flush, the kit-update ECO and the hand-off
+  views have not run to their end. The run of the RTL of commit 9d51609 reached
   detailed routing with no violations, at -20.5 ps setup and -22.2 ps hold on extracted wires
   (runs/frozen_layout.rst), and was not continued after this RTL change. The chain takes about ten hours on this
   machine, longer than one working session, and `make` restarts it from the first stage whose inputs changed.
@@ -143,8 +144,8 @@ Open (each is in signoff/pending or runs/):
 - Sign-off allows at most 12 bench runs, so the bench takes a comma-separated list in `+test`, and the registers and
   crossing runs, and the two review runs, each run as one.
 - CI takes 28 to 50 minutes against an aim of 20 (below). `.ci/run` in a clean clone took 3,014 s for commit 8d28f3d,
-  2,768 s for commit f273e48 and 1,706 s for commit 9d51609, each beside a flow stage at four or six threads, and
-  2,071 s for commit e6fa024 with nothing beside it. The assertion runs build the bench three times, and the
+  2,768 s for commit f273e48, 1,706 s for commit 9d51609 and 2,150 s for commit 455635f, each beside a flow stage at
+  four or six threads, and 2,071 s for commit e6fa024 with nothing beside it. The assertion runs build the bench three times, and the
   mutant case once more.
 
 ## Using the repository

@@ -1245,6 +1245,7 @@ module queue_manager_tb;
         "one_cell_rate": test_one_cell_rate();
         "one_cell_backlog": test_one_cell_backlog();
         "priority_one_cell": test_priority_one_cell();
+        "priority_shared_macro": test_priority_shared_macro();
         default: fail($sformatf("no test named %s", test));
       endcase
     end

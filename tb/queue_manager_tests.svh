@@ -2349,3 +2349,137 @@
                    rounds));
     if (judged == 0) fail("priority bound: no packet of the one-cell bursts was judged against later starts");
   endtask
+
+  // Priority bound after one-cell bursts on one flow-table macro
+  // Each round holds the egress low for 40 cycles while packets of one to three cells in classes 0 to 2 arrive back
+  // to back, and then opens it. A two-cell packet of class 3 to 7, 8 to 16 one-cell packets of random classes and
+  // twelve packets of classes 0 to 2 follow. Every packet of the round is on a flow of one parity, so that the
+  // enqueue's flow-table reads and writes all go to one macro, and the parity alternates between rounds. Flow
+  // 0x87C + 16 x class + k, for k from 0 to 15, always carries that class, and fewer than 200 cells are in use, so the
+  // priority bound applies to every packet whose last cell is accepted after the egress opens. The first 8 rounds
+  // send two fixed bursts instead, behind a backlog on flows 0x87C + 16 x class + k or 0x19C + 16 x class + k for k
+  // from 0 to 3, with the egress opening at a different cycle of the burst in each round. About one random burst in
+  // 110 at 8 banks, 160 at 6 and 280 at 7 missed the bound on the RTL of commit 67b98a7, so the test runs 4,000
+  // rounds and judges them at rest after every 1,000.
+  function automatic int shared_flow(int cls, int parity);
+    return priority_flow(cls, parity + 2 * $urandom_range(7), 12'h87C);
+  endfunction
+
+  task automatic test_priority_shared_macro();
+    int unsigned fixed[$];
+    int unsigned targets[$];
+    longint checked_before;
+    longint a;
+    longint opened;
+    int base;
+    int target;
+    int parity;
+    int cls;
+    int behind;
+    int judged;
+    int rounds;
+    string what;
+    string listed;
+
+    checked_before = model.priority_checked;
+    burst_packets.delete();
+    judged = 0;
+    rounds = 4000;
+    note($sformatf("priority bound: %0d rounds of bursts on flows of one parity, %0d banks", rounds, BANKS));
+    for (int round = 0; round < rounds; round++) begin
+      parity = round % 2;
+
+      // Fixed burst around a one-cell packet P
+      // The odd burst keeps one even flow, 0x8AE, as the traced miss at 8 banks had.
+      if (round < 8) begin
+        base = parity ? 12'h87C : 12'h19C;
+        what = $sformatf("priority bound, fixed burst of flow 0x%03h, egress opening %0d cycles into the backlog's two-cell end",
+                         parity ? 12'h8ED : 12'h1CE, round / 2);
+        set_eg_ready(0);
+        priority_background(40, 1, 3, base, 4, 0);
+
+        // Two two-cell packets end the backlog, so that the egress opens at a known cycle of the ingress
+        repeat (2) begin
+          cls = $urandom_range(2);
+          void'(send(priority_flow(cls, $urandom_range(3), base), cls, 2));
+        end
+        fixed.delete();
+        if (parity) begin
+          fixed.push_back(burst_packet(12'h8CF, 5, 2));
+          fixed.push_back(burst_packet(12'h8ED, 7, 1));
+          fixed.push_back(burst_packet(12'h8AE, 3, 1));
+          fixed.push_back(burst_packet(12'h8DD, 6, 1));
+          fixed.push_back(burst_packet(12'h88D, 1, 2));
+          target = 1;
+        end else begin
+          fixed.push_back(burst_packet(12'h19C, 0, 2));
+          fixed.push_back(burst_packet(12'h1DE, 4, 1));
+          fixed.push_back(burst_packet(12'h1FC, 6, 1));
+          fixed.push_back(burst_packet(12'h1BE, 2, 1));
+          fixed.push_back(burst_packet(12'h1CE, 3, 1));
+          fixed.push_back(burst_packet(12'h20E, 7, 1));
+          target = 4;
+        end
+        repeat (6) begin
+          cls = $urandom_range(2);
+          void'(burst_packet(priority_flow(cls, $urandom_range(3), base), cls, $urandom_range(3, 1)));
+        end
+
+        // Open the egress once the ingress has taken the first of the two-cell packets
+        behind = 2 + fixed.size() + 6;
+        while (ingress_queue.size() >= behind) tick();
+        wait_cycles(round / 2);
+        set_eg_ready(100);
+        priority_drain(what);
+
+        // Show where the burst landed
+        targets.push_back(fixed[target]);
+        a = model.by_id[fixed[target]].last_cycle;
+        opened = a + 1;
+        while (opened > a - 100 && model.ready_at(opened - 1)) opened--;
+        listed = "";
+        foreach (fixed[k]) listed = {listed, $sformatf(" %0d", model.by_id[fixed[k]].last_cycle - a)};
+        note($sformatf("%s: egress open from a - %0d, P's last cell at cycle a = %0d and its first cell sent at a + %0d; last cells of the burst at a +%s",
+                       what, a - opened, a, model.first_transfer_cycle(fixed[target]) - a, listed));
+      end
+
+      // Random backlog and burst behind a two-cell packet
+      if (round >= 8) begin
+        what = $sformatf("priority bound, burst %0d on %s flows", round, parity ? "odd" : "even");
+        set_eg_ready(0);
+        for (int i = 0; i < 40; i++) begin
+          while (ingress_queue.size() < 2) begin
+            cls = $urandom_range(2);
+            void'(send(shared_flow(cls, parity), cls, $urandom_range(3, 1)));
+          end
+          tick();
+        end
+        set_eg_ready(100);
+        wait_cycles($urandom_range(3));
+        cls = $urandom_range(7, 3);
+        void'(burst_packet(shared_flow(cls, parity), cls, 2));
+        repeat ($urandom_range(16, 8)) begin
+          cls = $urandom_range(7);
+          void'(burst_packet(shared_flow(cls, parity), cls, 1));
+        end
+        repeat (12) begin
+          cls = $urandom_range(2);
+          void'(burst_packet(shared_flow(cls, parity), cls, $urandom_range(3, 1)));
+        end
+        priority_drain(what);
+      end
+
+      // Judge every 1,000 rounds at rest
+      if (round % 1000 == 999) begin
+        what = $sformatf("priority bound, shared-macro bursts to round %0d", round);
+        check_at_rest(what);
+        judged += priority_judged(what, targets, checked_before);
+        burst_packets.delete();
+        targets.delete();
+        checked_before = model.priority_checked;
+      end
+    end
+    note($sformatf("priority bound: %0d packets of shared-macro bursts judged against later starts in %0d rounds", judged,
+                   rounds));
+    if (judged == 0) fail("priority bound: no packet of the shared-macro bursts was judged against later starts");
+  endtask

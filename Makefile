@@ -3,7 +3,7 @@ SHELL := /bin/bash
 CONFIG := signoff/queue_manager.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all model unit xcheck xcheck-case assert assert-case mutant-case listed-miss-case bench early ci wire_correlation wire_fit_case
+.PHONY: all model unit xcheck xcheck-case assert assert-case mutant-case bench early ci wire_correlation wire_fit_case
 
 all: place
 
@@ -52,14 +52,6 @@ assert-case: | assert
 mutant-case:
 	bash tests/mutant/run.sh $(QM_BUILD)/mutant_case tests/cases/lost_overlong_reset.txt
 
-# The listed-miss filter of the assertion runs must pass a log that misses only the priority bound, and fail one
-# with another failure
-listed-miss-case:
-	bash tests/assert/listed_miss.sh tests/cases/listed_miss_bound_only.txt
-	@if bash tests/assert/listed_miss.sh tests/cases/listed_miss_other_failure.txt; then \
-	  echo "listed-miss-case: FAIL, listed_miss passed tests/cases/listed_miss_other_failure.txt"; exit 1; \
-	else echo "listed-miss-case: listed_miss fails on tests/cases/listed_miss_other_failure.txt, as it should"; fi
-
 # Wire estimates against extraction on the routed design, and the fitted layer RC
 wire_correlation: $(QM_BUILD)/5_3_eco.odb
 	CHECK_DESIGN=$< OUT=$(QM_BUILD)/correlation QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 4 scripts/wire_correlation.tcl
@@ -72,5 +64,5 @@ wire_fit_case:
 	else grep FAIL $(QM_BUILD)/wire_fit_case.log; echo "wire_fit_case: wire_fit fails on a truncated file, as it should"; fi
 
 # Continuous integration
-ci: bench unit xcheck xcheck-case assert assert-case mutant-case listed-miss-case place check_floorplan check_floorplan_cases pin_order_case early
+ci: bench unit xcheck xcheck-case assert assert-case mutant-case place check_floorplan check_floorplan_cases pin_order_case early
 	@echo "ci: 13 passed, 0 failed"

@@ -9,6 +9,7 @@ module cell_allocator #(
     // Candidates for the next cell write
     output logic [1:0]  candidate_valid,
     output logic [10:0] candidate_cell [2],
+    input  logic [BANKS-1:0] link_waiting,
 
     // Allocation
     input  logic        allocate,
@@ -92,6 +93,14 @@ module cell_allocator #(
     logic [BANKS-1:0]   bank_allocated;
     logic [2:0]         candidate_bank [2];
     logic [2:0]         pointer;
+    logic               quiet_first_found;
+    logic               quiet_second_found;
+    logic               any_first_found;
+    logic               any_second_found;
+    logic [2:0]         quiet_first_bank;
+    logic [2:0]         quiet_second_bank;
+    logic [2:0]         any_first_bank;
+    logic [2:0]         any_second_bank;
     logic               first_found;
     logic               second_found;
     logic [2:0]         first_bank;
@@ -206,25 +215,54 @@ module cell_allocator #(
     end
 
     // Pick two banks, rotating from the pointer
+    // Banks whose link macro has words to write come last. A packet is queued only once its link words are written,
+    // and a last cell put into such a bank would write its own link word first.
     always_comb begin
-        first_found = 1'b0;
-        second_found = 1'b0;
-        first_bank = 3'd0;
-        second_bank = 3'd0;
+        quiet_first_found = 1'b0;
+        quiet_second_found = 1'b0;
+        any_first_found = 1'b0;
+        any_second_found = 1'b0;
+        quiet_first_bank = 3'd0;
+        quiet_second_bank = 3'd0;
+        any_first_bank = 3'd0;
+        any_second_bank = 3'd0;
         for (int k = 0; k < BANKS; k++) begin
             int bank;
             bank = int'(pointer) + k;
             if (bank >= BANKS) begin
                 bank = bank - BANKS;
             end
-            if (bank_available[bank] & first_found & !second_found) begin
-                second_found = 1'b1;
-                second_bank = 3'(bank);
+            if (bank_available[bank] & !link_waiting[bank] & quiet_first_found & !quiet_second_found) begin
+                quiet_second_found = 1'b1;
+                quiet_second_bank = 3'(bank);
             end
-            if (bank_available[bank] & !first_found) begin
-                first_found = 1'b1;
-                first_bank = 3'(bank);
+            if (bank_available[bank] & !link_waiting[bank] & !quiet_first_found) begin
+                quiet_first_found = 1'b1;
+                quiet_first_bank = 3'(bank);
             end
+            if (bank_available[bank] & any_first_found & !any_second_found) begin
+                any_second_found = 1'b1;
+                any_second_bank = 3'(bank);
+            end
+            if (bank_available[bank] & !any_first_found) begin
+                any_first_found = 1'b1;
+                any_first_bank = 3'(bank);
+            end
+        end
+    end
+
+    always_comb begin
+        first_found = any_first_found;
+        first_bank = quiet_first_found ? quiet_first_bank : any_first_bank;
+        if (quiet_second_found) begin
+            second_found = 1'b1;
+            second_bank = quiet_second_bank;
+        end else if (quiet_first_found) begin
+            second_found = any_second_found;
+            second_bank = (any_first_bank == quiet_first_bank) ? any_second_bank : any_first_bank;
+        end else begin
+            second_found = any_second_found;
+            second_bank = any_second_bank;
         end
     end
 

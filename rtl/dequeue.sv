@@ -22,6 +22,7 @@ module dequeue
     // Class queues
     input  logic [7:0]       class_ready,
     input  logic [7:0]       class_pending,
+    input  logic [7:0]       late_below,
     input  logic [10:0]      class_head [CLASSES],
     input  logic             append_valid,
     input  logic [2:0]       append_class,
@@ -427,7 +428,8 @@ module dequeue
     assign eg_abort = port_cell.cut;
 
     // Pick the next packet by strict priority
-    // A class whose head was just taken is still the highest while its next packet arrives on the link word.
+    // A class whose head was just taken is still the highest while its next packet arrives on the link word. Classes
+    // below a late packet in the enqueue are left out until it is queued.
     // A packet appended to an empty class counts in its queuing cycle. Its queuing is decided late in the cycle, so
     // the select is made both with and without it, and the queuing only picks one of the two results.
     assign next_packet = arrival_link.next_packet;
@@ -444,11 +446,11 @@ module dequeue
         append_found = 1'b0;
         append_select = 3'd0;
         for (int c = 0; c < CLASSES; c++) begin
-            if (available[c]) begin
+            if (available[c] & !late_below[c]) begin
                 select_found = 1'b1;
                 select_class = 3'(c);
             end
-            if (available_append[c]) begin
+            if (available_append[c] & !late_below[c]) begin
                 append_found = 1'b1;
                 append_select = 3'(c);
             end

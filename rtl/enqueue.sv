@@ -61,11 +61,13 @@ module enqueue
     input  logic [BANKS-1:0] buffer_valid,
     input  logic [2:0]       buffer_tag [BANKS],
     input  logic [BANKS-1:0] append_full,
+    output logic [BANKS-1:0] link_waiting,
 
     // Class queues
     input  logic [7:0]       class_occupied,
     input  logic [10:0]      class_tail [CLASSES],
     output logic             queue_valid,
+    output logic [11:0]      queue_flow,
     output logic [10:0]      queue_cell,
     output logic [2:0]       queue_class,
     output logic [17:0]      queue_link,
@@ -83,8 +85,10 @@ module enqueue
     output logic             table_retry_macro,
     input  logic             table_read_grant,
     output logic             table_write_request,
+    output logic             table_write_urgent,
     output logic [11:0]      table_write_flow,
     output logic [38:0]      table_write_data,
+    input  logic             table_write_open,
     input  logic             table_write_grant,
     input  logic [38:0]      table_read_data [2],
 
@@ -99,7 +103,10 @@ module enqueue
     output logic             packets_in_event,
     output logic             overlong_event,
     output logic             malformed_event,
-    output logic [1:0]       purged_event
+    output logic [1:0]       purged_event,
+
+    // Classes held back for a late packet
+    output logic [7:0]       late_below
 );
 
     typedef enum logic [1:0] {
@@ -131,12 +138,20 @@ module enqueue
         logic         drop;
         logic         doomed;
         logic [2:0]   tag;
+        logic [2:0]   age;
     } packet_t;
+
+    // Count a packet's cycles since its last cell was accepted, up to 7
+    function automatic logic [2:0] older(input logic [2:0] age);
+        return (age == 3'd7) ? age : age + 3'd1;
+    endfunction
 
     // Ingress buffer
     ingress_cell_t   slot [3];
     logic [2:0]      slot_valid;
     logic [2:0]      slot_doom;
+    logic [2:0]      slot_age [3];
+    logic [2:0]      head_age;
     logic [1:0]      read_pointer;
     logic [2:0]      head_select;
     logic [1:0]      write_pointer;
@@ -191,6 +206,10 @@ module enqueue
 
     // Last flow
     logic            last_flow_valid;
+    logic            last_dirty;
+    logic [7:0]      late_below_next;
+    logic            queue_ready;
+    logic            queue_now;
     logic [11:0]     last_flow;
     flow_entry_t     last_entry;
 
@@ -313,10 +332,13 @@ module enqueue
             if (!reset_n) begin
                 slot_valid[i] <= 1'b0;
                 slot_doom[i] <= 1'b0;
+                slot_age[i] <= '0;
             end else if (accept & (write_pointer == 2'(i))) begin
                 slot_valid[i] <= 1'b1;
                 slot_doom[i] <= 1'b0;
+                slot_age[i] <= 3'd1;
             end else begin
+                slot_age[i] <= older(slot_age[i]);
                 if (take & (read_pointer == 2'(i))) begin
                     slot_valid[i] <= 1'b0;
                 end
@@ -346,9 +368,11 @@ module enqueue
 
     always_comb begin
         ingress_head = '0;
+        head_age = '0;
         for (int i = 0; i < 3; i++) begin
             if (head_select[i]) begin
                 ingress_head = slot[i];
+                head_age = slot_age[i];
             end
         end
         data_head = slot[read_pointer];
@@ -580,6 +604,7 @@ module enqueue
     // Keep the record's packet up to date
     always_comb begin
         record_held = record;
+        record_held.age = older(record.age);
 
         // Doom against the presented verdict
         if (doom_record) begin
@@ -613,6 +638,7 @@ module enqueue
                 record_kept.head_link = {6'(CELL_BYTES), 1'b0, new_cell};
             end
             record_kept.drop = record.drop | malformed | reaches_limit;
+            record_kept.age = older(head_age);
         end
     end
 
@@ -642,6 +668,7 @@ module enqueue
             record.drop <= malformed | reaches_limit;
             record.doomed <= ingress_head_doom | (presented_valid & (presented_flow == ingress_head.flow));
             record.tag <= next_tag;
+            record.age <= older(head_age);
             next_tag <= next_tag + 3'd1;
         end else begin
             queue_held <= queue_stage_valid & !queue_leave;
@@ -662,6 +689,7 @@ module enqueue
 
     always_comb begin
         waiting_kept = waiting;
+        waiting_kept.age = older(waiting.age);
 
         // Doom against the presented verdict
         if (doom_waiting) begin
@@ -741,6 +769,14 @@ module enqueue
         assign request_bank[b] = |request_accept & (request_bank_index[request_pick] == 3'(b));
     end
 
+    // Mark the banks whose link macro has words to write
+    // The cell allocator keeps new cells out of them, because a last cell's own link write would go first.
+    for (genvar b = 0; b < BANKS; b++) begin : g_link_waiting
+        assign link_waiting[b] = buffer_valid[b] | append_full[b]
+                               | (request_valid[0] & (request_bank_index[0] == 3'(b)))
+                               | (request_valid[1] & (request_bank_index[1] == 3'(b)));
+    end
+
     // Check that a packet's link words are all written
     // Four packets can have words in flight (record, waiting slot, descriptor and queue stages), and their tags, given
     // in packet order, count to four.
@@ -789,20 +825,22 @@ module enqueue
     assign descriptor_request = (describe_ready | describe_reading | describe_early) & !describe_packet.drop & !describe_packet.doomed & !described;
     assign described_now = described | descriptor_grant;
 
-    // Claim the descriptor macro ahead of the dequeue's start while the ingress buffer is full
+    // Claim the descriptor macro ahead of the dequeue's start while the ingress buffer is full, or for a late packet
     // One-cell packets that arrive back to back outrun one descriptor write every second cycle, which is all that the
-    // dequeue's start reads leave, and the last of them would be queued too late for the priority bound. The dequeue
+    // dequeue's start reads leave, and the last of them would be queued too late for the priority bound. A packet
+    // whose last cell was accepted six cycles ago claims too, so that it is queued by eight cycles after. The dequeue
     // then starts a cycle later. The claim is taken from registers alone, because it reaches the dequeue's start and
     // the bank choice, so it covers only a packet whose entry is known. The cycle after a walk's access stays with
     // the dequeue, or walks in a row would take every free cycle and stop the egress.
-    assign descriptor_claim = ingress_full & !walk_before & describe_valid & (describe_packet.entry_state == ENTRY_VALID)
-                            & !describe_packet.drop & !describe_packet.doomed & !described;
+    assign descriptor_claim = (ingress_full | (describe_packet.age >= 3'd6)) & !walk_before & describe_valid
+                            & (describe_packet.entry_state == ENTRY_VALID) & !describe_packet.drop
+                            & !describe_packet.doomed & !described;
     assign descriptor_address = describe_packet.head;
     assign descriptor_data = new_descriptor;
 
     // Follow an older packet of the flow in its queuing cycle
     // That packet is the chain's tail from this cycle on, so this packet takes the entry that it writes and its class.
-    assign describe_follow = describe_pending & table_write_grant & (queue_packet.flow == describe_packet.flow) & !staging_same_flow;
+    assign describe_follow = describe_pending & queue_now & (queue_packet.flow == describe_packet.flow) & !staging_same_flow;
 
     // Choose the class
     // The chain's tail is still queued exactly when the chain is not empty and the flow's queued flag is set. The
@@ -838,6 +876,7 @@ module enqueue
     always_comb begin
         describe_out = describe_packet;
         describe_out.traffic_class = chosen_class;
+        describe_out.age = older(describe_packet.age);
         if (describe_follow) begin
             describe_out.entry = new_entry;
             describe_out.entry_state = ENTRY_VALID;
@@ -870,6 +909,7 @@ module enqueue
                 if (describe_leave) begin
                     describe_valid <= 1'b0;
                 end
+                describe_packet.age <= older(describe_packet.age);
 
                 // Doom against the presented verdict
                 if (presented_valid & (presented_flow == describe_packet.flow)) begin
@@ -900,7 +940,7 @@ module enqueue
                 if (descriptor_grant & !(bump_valid & (bump_flow == describe_packet.flow))) begin
                     described <= 1'b1;
                 end
-                if (describe_resolve & !table_write_grant) begin
+                if (describe_resolve & !queue_now) begin
                     described <= 1'b0;
                 end
             end
@@ -912,6 +952,7 @@ module enqueue
 
     always_comb begin
         staging_kept = staging_packet;
+        staging_kept.age = older(staging_packet.age);
         if (presented_valid & (presented_flow == staging_packet.flow)) begin
             staging_kept.doomed = 1'b1;
         end
@@ -961,9 +1002,9 @@ module enqueue
     // Find the bank of the class tail when the packet enters the queue stage
     // Only this stage's queuing moves a class tail, so the bank stays right while the packet waits, and the queuing
     // request sees two registers instead of a class lookup.
-    assign entry_tail_bank = (table_write_grant & (queue_packet.traffic_class == describe_packet.entry.traffic_class))
+    assign entry_tail_bank = (queue_now & (queue_packet.traffic_class == describe_packet.entry.traffic_class))
                            ? queue_packet.head[10:8] : class_tail[describe_packet.entry.traffic_class][10:8];
-    assign own_tail_bank = (table_write_grant & (queue_packet.traffic_class == describe_packet.traffic_class))
+    assign own_tail_bank = (queue_now & (queue_packet.traffic_class == describe_packet.traffic_class))
                          ? queue_packet.head[10:8] : class_tail[describe_packet.traffic_class][10:8];
 
     always_comb begin
@@ -978,7 +1019,7 @@ module enqueue
 
     // Find it again for a packet from the staging slot
     // A packet that is queued in the same cycle becomes the tail of its class.
-    assign staging_tail_bank = (table_write_grant & (queue_packet.traffic_class == staging_packet.traffic_class))
+    assign staging_tail_bank = (queue_now & (queue_packet.traffic_class == staging_packet.traffic_class))
                              ? queue_packet.head[10:8] : class_tail[staging_packet.traffic_class][10:8];
 
     always_ff @(posedge clock) begin
@@ -1004,11 +1045,20 @@ module enqueue
 
     assign append_blocked = |(class_occupied & queue_class_hit) & |(append_full & queue_tail_bank);
 
-    assign table_write_request = queue_stage_valid & drained & !queue_packet.drop & !queue_packet.doomed & !intake_block & !append_blocked;
-    assign table_write_flow = queue_packet.flow;
-    assign table_write_data = new_entry;
+    // Queue the packet and hold its flow entry for the flow table
+    // The entry waits in the last-flow register until its macro has a free cycle, so the queue stage only waits for
+    // the macro while an older entry still waits there. Reads go first while no packet waits to be queued. Every read
+    // of the waiting entry's flow takes the register instead, the walker's included.
+    assign queue_ready = queue_stage_valid & drained & !queue_packet.drop & !queue_packet.doomed & !intake_block & !append_blocked;
+    assign queue_now = queue_ready & (!last_dirty | table_write_open);
 
-    assign queue_valid = table_write_grant;
+    assign table_write_request = last_dirty;
+    assign table_write_urgent = queue_ready;
+    assign table_write_flow = last_flow;
+    assign table_write_data = last_entry;
+
+    assign queue_valid = queue_now;
+    assign queue_flow = queue_packet.flow;
     assign queue_cell = queue_packet.head;
     assign queue_class = queue_packet.traffic_class;
     assign queue_link = queue_packet.head_link;
@@ -1017,15 +1067,15 @@ module enqueue
     // The tail may have been sent since the class was chosen. Its departure then marked the flow empty, and the mark
     // stays where it is, because the tail's cell can already belong to another packet.
     assign queue_tail_left = flow_clear_valid & (flow_clear == queue_packet.flow);
-    assign newest_clear = table_write_grant & queue_tail_queued & !queue_tail_left;
+    assign newest_clear = queue_now & queue_tail_queued & !queue_tail_left;
     assign newest_clear_cell = queue_packet.entry.tail;
 
     // Hand a dropped packet to the reclaim
     assign job_valid = queue_stage_valid & drained & (queue_packet.drop | queue_packet.doomed);
     assign job_cell = queue_packet.head;
 
-    assign queue_leave = table_write_grant | job_accept;
-    assign queue_result = table_write_grant ? new_entry : queue_packet.entry;
+    assign queue_leave = queue_now | job_accept;
+    assign queue_result = queue_now ? new_entry : queue_packet.entry;
 
     always_ff @(posedge clock) begin
         if (!reset_n) begin
@@ -1033,6 +1083,7 @@ module enqueue
             queue_packet <= '0;
             queue_tail_queued <= 1'b0;
             last_flow_valid <= 1'b0;
+            last_dirty <= 1'b0;
             last_flow <= '0;
             last_entry <= '0;
             purged_event <= '0;
@@ -1059,34 +1110,84 @@ module enqueue
                 if (bump_valid & (bump_flow == queue_packet.flow)) begin
                     queue_packet.entry <= bump_entry;
                 end
+                queue_packet.age <= older(queue_packet.age);
             end
 
-            // Keep the last queued flow's entry
-            if (table_write_grant) begin
+            // Keep the last queued flow's entry until it is written
+            if (queue_now) begin
                 last_flow_valid <= 1'b1;
+                last_dirty <= 1'b1;
                 last_flow <= queue_packet.flow;
                 last_entry <= new_entry;
-            end else if (bump_valid & (bump_flow == last_flow)) begin
-                last_entry <= bump_entry;
+            end else begin
+                if (table_write_grant) begin
+                    last_dirty <= 1'b0;
+                end
+                if (bump_valid & (bump_flow == last_flow)) begin
+                    last_entry <= bump_entry;
+                end
             end
         end
     end
 
+    // Hold back lower classes for a packet that is not queued in time
+    // One-cell and two-cell packets of flows on one flow-table macro need its every cycle, one read and one write each,
+    // so a packet that arrives behind others can be queued more than eight cycles after its last cell. The dequeue
+    // then selects no class below such a packet's class until it is queued. The mask is registered from packets of
+    // age 7, so that it stands in the select from age 8, the last select whose start still transfers by a + 10. Cells
+    // still in the ingress buffer are left out, because their writes can wait for cells that only the dequeue frees.
+    function automatic logic [7:0] below(input logic [2:0] traffic_class);
+        return 8'((9'd1 << traffic_class) - 9'd1);
+    endfunction
+
+    always_comb begin
+        late_below_next = '0;
+        if (record_valid & record_closed & !record.drop & !record.doomed & (record.age >= 3'd7)) begin
+            late_below_next |= below(record.traffic_class);
+        end
+        if (waiting_valid & !waiting.drop & !waiting.doomed & (waiting.age >= 3'd7)) begin
+            late_below_next |= below(waiting.traffic_class);
+        end
+        if (describe_valid & !describe_packet.drop & !describe_packet.doomed & (describe_packet.age >= 3'd7)) begin
+            late_below_next |= below(describe_packet.traffic_class);
+        end
+        if (staging_valid & !staging_packet.drop & !staging_packet.doomed & (staging_packet.age >= 3'd7)) begin
+            late_below_next |= below(staging_packet.traffic_class);
+        end
+        if (queue_stage_valid & !queue_packet.drop & !queue_packet.doomed & (queue_packet.age >= 3'd7)) begin
+            late_below_next |= below(queue_packet.traffic_class);
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (!reset_n) begin
+            late_below <= '0;
+        end else begin
+            late_below <= late_below_next;
+        end
+    end
+
     // Check the closing pipeline
+    entry_written_before_next: assert property (@(posedge clock) disable iff (!reset_n)
+        !(queue_now && last_dirty) || table_write_grant);
+    no_queuing_during_bump: assert property (@(posedge clock) disable iff (!reset_n)
+        !(queue_now && bump_valid));
+    no_read_of_waiting_entry: assert property (@(posedge clock) disable iff (!reset_n)
+        !(table_read_request && last_dirty && table_read_flow == last_flow));
     queued_packet_not_doomed: assert property (@(posedge clock) disable iff (!reset_n)
-        !(table_write_grant && (queue_packet.drop || queue_packet.doomed)));
+        !(queue_now && (queue_packet.drop || queue_packet.doomed)));
     bump_meets_doomed_packet: assert property (@(posedge clock) disable iff (!reset_n)
         !(queue_stage_valid && bump_valid && bump_flow == queue_packet.flow && !queue_packet.doomed && !queue_packet.drop));
     bump_meets_doomed_staging: assert property (@(posedge clock) disable iff (!reset_n)
         !(staging_valid && bump_valid && bump_flow == staging_packet.flow && !staging_packet.doomed && !staging_packet.drop));
     entry_valid_when_queued: assert property (@(posedge clock) disable iff (!reset_n)
-        !table_write_grant || queue_packet.entry_state == ENTRY_VALID);
+        !queue_now || queue_packet.entry_state == ENTRY_VALID);
     ready_after_init: assert property (@(posedge clock) disable iff (!reset_n)
         !in_ready || init_done);
     head_pointers_agree: assert property (@(posedge clock) disable iff (!reset_n)
         head_select == 3'(1 << read_pointer));
     class_read_apart_from_queuing: assert property (@(posedge clock) disable iff (!reset_n)
-        !(describe_leave && !describe_follow && table_write_grant && queue_packet.flow == describe_packet.flow
+        !(describe_leave && !describe_follow && queue_now && queue_packet.flow == describe_packet.flow
           && !describe_packet.drop && !describe_packet.doomed));
     tail_queued_only_in_chain: assert property (@(posedge clock) disable iff (!reset_n)
         !(queue_stage_valid && queue_tail_queued && queue_packet.entry.count == '0 && !queue_packet.doomed && !queue_packet.drop));

@@ -27,6 +27,9 @@ module purge_walker
     output logic [10:0] table_address [2],
     output logic [38:0] table_data,
     input  logic [38:0] table_read_data [2],
+    input  logic        held_valid,
+    input  logic [11:0] held_flow,
+    input  logic [38:0] held_entry,
     output logic        bump_valid,
     output logic [11:0] bump_flow,
     output logic [38:0] bump_entry,
@@ -167,7 +170,9 @@ module purge_walker
         end
     end
 
-    assign old_entry = table_read_data[intake_flow[0]];
+    // Take the enqueue's held entry in place of the macro's older one
+    // The enqueue queues nothing during the intake, so the held entry stays put from the read to the write.
+    assign old_entry = (held_valid & (held_flow == intake_flow)) ? held_entry : table_read_data[intake_flow[0]];
 
     always_comb begin
         new_entry = old_entry;

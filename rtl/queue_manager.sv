@@ -122,6 +122,7 @@ module queue_manager
     logic [1:0]  free_valid;
     logic [10:0] free_cell [2];
     logic [11:0] free_cells;
+    logic [BANKS-1:0] link_waiting;
 
     cell_allocator #(
         .BANKS(BANKS)
@@ -130,6 +131,7 @@ module queue_manager
         .reset_n          (core_reset_n),
         .candidate_valid  (candidate_valid),
         .candidate_cell   (candidate_cell),
+        .link_waiting     (link_waiting),
         .allocate         (allocate),
         .allocate_second  (allocate_second),
         .set_valid        (set_valid),
@@ -495,6 +497,8 @@ module queue_manager
     logic        enqueue_table_retry_macro;
     logic        enqueue_table_read_grant;
     logic        enqueue_table_write_request;
+    logic        enqueue_table_write_urgent;
+    logic        enqueue_table_write_open;
     logic [11:0] enqueue_table_write_flow;
     logic [38:0] enqueue_table_write_data;
     logic        enqueue_table_write_grant;
@@ -522,6 +526,8 @@ module queue_manager
         .enqueue_table_retry_macro  (enqueue_table_retry_macro),
         .enqueue_table_read_grant   (enqueue_table_read_grant),
         .enqueue_table_write_request(enqueue_table_write_request),
+        .enqueue_table_write_urgent (enqueue_table_write_urgent),
+        .enqueue_table_write_open   (enqueue_table_write_open),
         .enqueue_table_write_flow   (enqueue_table_write_flow),
         .enqueue_table_write_data   (enqueue_table_write_data),
         .enqueue_table_write_grant  (enqueue_table_write_grant),
@@ -573,6 +579,9 @@ module queue_manager
         .table_address       (walker_table_address),
         .table_data          (walker_table_data),
         .table_read_data     (table_read_data),
+        .held_valid          (enqueue_table_write_request),
+        .held_flow           (enqueue_table_write_flow),
+        .held_entry          (enqueue_table_write_data),
         .bump_valid          (bump_valid),
         .bump_flow           (bump_flow),
         .bump_entry          (bump_entry),
@@ -605,6 +614,8 @@ module queue_manager
     logic [2:0]  take_class;
     logic [10:0] next_packet;
     logic        queue_valid;
+    logic [11:0] queue_flow;
+    logic [7:0]  late_below;
     logic [10:0] queue_cell;
     logic [2:0]  queue_class;
     logic [17:0] queue_link;
@@ -653,7 +664,7 @@ module queue_manager
         .clock      (clk),
         .reset_n    (core_reset_n),
         .set_valid  (queue_valid),
-        .set_flow   (enqueue_table_write_flow),
+        .set_flow   (queue_flow),
         .clear_valid(flow_clear_valid),
         .clear_flow (flow_clear),
         .load       (queued_load),
@@ -722,9 +733,11 @@ module queue_manager
         .buffer_valid        (buffer_valid),
         .buffer_tag          (buffer_tag),
         .append_full         (append_full),
+        .link_waiting        (link_waiting),
         .class_occupied      (class_ready | class_pending),
         .class_tail          (class_tail),
         .queue_valid         (queue_valid),
+        .queue_flow          (queue_flow),
         .queue_cell          (queue_cell),
         .queue_class         (queue_class),
         .queue_link          (queue_link),
@@ -740,6 +753,8 @@ module queue_manager
         .table_retry_macro   (enqueue_table_retry_macro),
         .table_read_grant    (enqueue_table_read_grant),
         .table_write_request (enqueue_table_write_request),
+        .table_write_urgent  (enqueue_table_write_urgent),
+        .table_write_open    (enqueue_table_write_open),
         .table_write_flow    (enqueue_table_write_flow),
         .table_write_data    (enqueue_table_write_data),
         .table_write_grant   (enqueue_table_write_grant),
@@ -752,7 +767,8 @@ module queue_manager
         .packets_in_event    (packets_in_event),
         .overlong_event      (overlong_event),
         .malformed_event     (malformed_event),
-        .purged_event        (enqueue_purged)
+        .purged_event        (enqueue_purged),
+        .late_below          (late_below)
     );
 
     // Dequeue
@@ -779,6 +795,7 @@ module queue_manager
         .eg_abort                (eg_abort),
         .class_ready             (class_ready),
         .class_pending           (class_pending),
+        .late_below              (late_below),
         .class_head              (class_head),
         .append_valid            (queue_valid),
         .append_class            (queue_class),

@@ -26,8 +26,10 @@ module table_arbiter (
     input  logic        enqueue_table_retry_macro,
     output logic        enqueue_table_read_grant,
     input  logic        enqueue_table_write_request,
+    input  logic        enqueue_table_write_urgent,
     input  logic [11:0] enqueue_table_write_flow,
     input  logic [38:0] enqueue_table_write_data,
+    output logic        enqueue_table_write_open,
     output logic        enqueue_table_write_grant,
 
     // Descriptor macro
@@ -45,6 +47,8 @@ module table_arbiter (
 
     logic [1:0] table_busy;
     logic [1:0] retry_first;
+    logic [1:0] read_here;
+    logic [1:0] write_open;
     logic [1:0] read_grant;
     logic [1:0] write_grant;
 
@@ -71,14 +75,17 @@ module table_arbiter (
     end
 
     // Grant each flow-table macro
-    // The enqueue's write goes before a first cell's read. The write queues a packet, and its grant steers the flags,
-    // the class queues and the dequeue's select, so it must not wait for a request that comes from the ingress head.
-    // A read that the enqueue repeats from its record, waiting slot or descriptor stage goes before the write.
+    // The enqueue's held write goes before a first cell's read while a packet waits to be queued behind it. That
+    // queuing steers the flags, the class queues and the dequeue's select, so it takes the write's open macro, which
+    // never waits for a request from the ingress head. Otherwise reads go first. A read that the enqueue repeats from
+    // its record, waiting slot or descriptor stage always goes before the write.
     for (genvar m = 0; m < 2; m++) begin : g_table
         assign table_busy[m] = walker_table_request[m] | initializer_write;
         assign retry_first[m] = enqueue_table_read_retry & (enqueue_table_retry_macro == 1'(m));
-        assign write_grant[m] = enqueue_table_write_request & (enqueue_table_write_flow[0] == 1'(m)) & !table_busy[m] & !retry_first[m];
-        assign read_grant[m] = enqueue_table_read_request & (enqueue_table_read_flow[0] == 1'(m)) & !table_busy[m] & !write_grant[m];
+        assign read_here[m] = enqueue_table_read_request & (enqueue_table_read_flow[0] == 1'(m));
+        assign write_open[m] = enqueue_table_write_request & (enqueue_table_write_flow[0] == 1'(m)) & !table_busy[m] & !retry_first[m];
+        assign write_grant[m] = write_open[m] & (enqueue_table_write_urgent | !read_here[m]);
+        assign read_grant[m] = read_here[m] & !table_busy[m] & !write_grant[m];
         assign table_enable[m] = table_busy[m] | read_grant[m] | write_grant[m];
 
         always_comb begin
@@ -103,6 +110,7 @@ module table_arbiter (
     end
 
     assign enqueue_table_read_grant = |read_grant;
+    assign enqueue_table_write_open = |write_open;
     assign enqueue_table_write_grant = |write_grant;
 
 endmodule

@@ -72,19 +72,17 @@ compile 6 "$build/obj_banks6" +define+QM_BANKS=6
 compile 7 "$build/obj_banks7" +define+QM_BANKS=7
 
 # Run the random and cases tests at 8 banks, and the rate, withdrawn-verdict and priority tests at every bank count
-runs=("obj +test=random +seed=1" "obj +test=random +seed=2" "obj +test=random +seed=3" "obj +test=cases"
-      "obj +test=ingress_rate" "obj +test=withdrawn_verdict" "obj +test=priority_burst" "obj +test=one_cell_rate"
-      "obj +test=one_cell_backlog" "obj +test=priority_one_cell"
-      "obj_banks6 +test=ingress_rate" "obj_banks6 +test=withdrawn_verdict"
-      "obj_banks6 +test=priority_burst" "obj_banks6 +test=one_cell_rate"
-      "obj_banks6 +test=one_cell_backlog" "obj_banks6 +test=priority_one_cell"
-      "obj_banks7 +test=ingress_rate" "obj_banks7 +test=withdrawn_verdict"
-      "obj_banks7 +test=priority_burst" "obj_banks7 +test=one_cell_rate"
-      "obj_banks7 +test=one_cell_backlog" "obj_banks7 +test=priority_one_cell")
-# Count a priority_one_cell run that fails only on the priority bound as the listed miss of one-cell bursts whose
-# flows share a flow-table macro, which the README keeps open
+runs=()
+for obj in obj obj_banks6 obj_banks7; do
+    if [ $obj = obj ]; then
+        runs+=("obj +test=random +seed=1" "obj +test=random +seed=2" "obj +test=random +seed=3" "obj +test=cases")
+    fi
+    for test in ingress_rate withdrawn_verdict priority_burst one_cell_rate one_cell_backlog priority_one_cell \
+        priority_shared_macro; do
+        runs+=("$obj +test=$test")
+    done
+done
 failures=0
-listed=0
 for entry in "${runs[@]}"; do
     obj=${entry%% *}
     run=${entry#* }
@@ -96,11 +94,7 @@ for entry in "${runs[@]}"; do
     timeout 300 "$build/$obj/bench" $run +period_ns="$period" > "$log" 2>&1
     status=$?
     fired=$(grep -c "Assertion failed" "$log")
-    if [ $status -eq 0 ] && [ "$fired" -eq 0 ] && [[ $run == *priority_one_cell* ]] && ! grep -q "%Error" "$log" \
-        && bash tests/assert/listed_miss.sh "$log" > "$log.miss"; then
-        echo "assert: LISTED MISS $run in $obj in $((SECONDS - start)) s, $(cut -d'(' -f2 "$log.miss" | tr -d ')'), see $log"
-        listed=$((listed + 1))
-    elif [ $status -ne 0 ] || [ "$fired" -ne 0 ] || grep -q -e "BENCH FAIL" -e "%Error" "$log" \
+    if [ $status -ne 0 ] || [ "$fired" -ne 0 ] || grep -q -e "BENCH FAIL" -e "%Error" "$log" \
         || [ "$(grep "^BENCH " "$log" | tail -1)" != "BENCH PASS" ]; then
         grep -m 3 -e "Assertion failed" -e "BENCH FAIL" -e "%Error" "$log"
         echo "assert: FAIL $run in $obj, exit status $status, $fired assertions fired, see $log"
@@ -111,4 +105,4 @@ for entry in "${runs[@]}"; do
 done
 
 [ $failures -eq 0 ] || fail "$failures of ${#runs[@]} runs"
-echo "ASSERT PASS ${#runs[@]} runs, $listed of them with the listed priority-bound miss"
+echo "ASSERT PASS ${#runs[@]} runs"

@@ -73,7 +73,7 @@
       "+test=review_a,review_b",
       "+test=cases",
       "+test=ingress_rate,one_cell_rate",
-      "+test=priority_burst,withdrawn_verdict,priority_shared_macro"
+      "+test=priority_shared_macro,priority_burst,withdrawn_verdict"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,18 +4,18 @@ Queue Manager Design Review
 
 The plan of the queue manager was reviewed against the requirements before design work, by working concrete cases
 through it. The revised plan was reviewed a second time, and the protocol models found two more faults. Two faults of
-the signed-off RTL, and two of their first fix, were found by testbench runs, and a review of the staging slot and the
+the signed-off RTL, and three of their fixes, were found by testbench runs, and a review of the staging slot and the
 allocator's pointer found one more. Each fault is listed below with its failing case, its severity, the fix that is now
 in the Queue Manager Specification, and the runs that cover it.
 
 The testbench runs are ``workload``, ``random`` (seeds 1 to 3), ``buffer``, ``upper_heads``, ``registers``, ``resets``,
 ``reset_events``, ``crossing``, ``review_a``, ``review_b``, ``cases``, ``ingress_rate``, ``one_cell_rate``,
-``one_cell_backlog``, ``withdrawn_verdict``, ``priority_burst`` and ``priority_one_cell``. You select one with
+``one_cell_backlog``, ``withdrawn_verdict``, ``priority_burst``, ``priority_one_cell`` and ``priority_shared_macro``. You select one with
 ``+test=NAME``, several with a comma list, and a seed with ``+seed=N``. The reference model of the testbench checks the
 port rules of the Queue Manager Interface in each run, and each run ends with a check at rest that credits and transfers
 add up to the accepted cells. The messages model and the pipeline model are the Murphi models of the specification,
 section Protocol models. A finding is closed only when its runs pass. On the RTL of the commit that states this, every
-run passes except ``priority_one_cell`` in some seeds (finding H). The Murphi models were not run again on it.
+run passes except ``one_cell_rate`` in one seed at 6 banks and one at 7 (finding K). The Murphi models were not run again on it.
 
 Review of the plan
 ==================
@@ -125,8 +125,7 @@ Second review
        write of it still waits, so its flag is clear. A verdict's walk starts at the tenth, stops there, and the nine
        are sent.
      - critical
-     - A packet is queued (flag set, class append) in the cycle in which its flow-table write is granted, and that
-       write waits until its link words and descriptor are written.
+     - A packet is queued (flag set, class append, flow entry) only once its link words and descriptor are written.
      - ``cases`` (case 1), messages and pipeline models
    * - 2. A long walk holds every verdict register, so a new verdict waits at the port with ``vd_ready`` low, and its
        flow's packets keep leaving for hundreds of cycles against a limit counted from the port.
@@ -264,8 +263,7 @@ Faults found after sign-off
        four one-cell packets accepted back to back still need five descriptor writes, which came one cycle too late
        in one of the two phases of the dequeue's start reads. The enqueue therefore claims the descriptor macro ahead
        of the dequeue's start read while its ingress buffer is full. Bursts whose flows share one flow-table macro
-       still miss the bound, once or twice in 6,000 rounds of ``priority_one_cell`` in 3, 4 and 1 of 20 seeds at 6,
-       7 and 8 banks, so this finding stays open.
+       still missed the bound (finding K).
      - ``priority_burst`` and ``priority_one_cell`` at 6, 7 and 8 banks
    * - I. With the fix of F, one-cell packets of 64 random flows in random classes run at one packet per two cycles
        each way at 6 banks. A one-cell packet in the queue stage waits two cycles for an append entry of its class
@@ -285,3 +283,18 @@ Faults found after sign-off
      - The step is five banks at 8 banks (one at 6, four at 7), which spreads writes in every first to fourth cycle
        over all banks.
      - none at the ports, which do not show the bank choice; a run of the allocator alone, which is not kept
+   * - K. With the fixes of H and I, one-cell packets of mixed classes on flows of one flow-table macro arrive behind
+       a two-cell packet and a backlog of classes 0 to 2. A last cell is written to a bank whose link macro still
+       holds the previous packet's last link word, and the queue stage waits up to four cycles for it. Each packet
+       needs a read and a write on the one macro, so the queue stage gets every second cycle and never makes up a
+       wait. A class-2 packet has its first cell transferred at a + 11 ahead of a one-cell class-7 packet queued at
+       a + 9. ``priority_shared_macro`` misses the bound in every seed from 1 to 50 at 6, 7 and 8 banks.
+     - medium
+     - The cell allocator puts banks whose link macro has words to write last. A queued packet's flow entry waits
+       in the last-flow register for a free cycle of its macro, and the walker's intake takes it from there. The
+       descriptor stage claims the descriptor macro for a packet six cycles after its last cell. At full rate on
+       one macro the closing pipeline still falls behind for as long as the mix lasts, so the dequeue selects no
+       class below a packet that is not queued eight cycles after its last cell. The egress then waits, and
+       ``one_cell_rate`` sends 1,998 packets in one 4,000-cycle window in one of 109 seeds at 6 banks and one of 49
+       at 7 banks.
+     - ``priority_shared_macro``, ``priority_one_cell`` and ``priority_burst`` at 6, 7 and 8 banks

@@ -451,6 +451,11 @@ cycle a + 10 and before P's first cell. This allows up to 8 cycles for the block
 cells lie in five banks or more, which is enough for the block to find a bank for a cell in every cycle. With fewer
 free cells the block can wait for a bank, and strict priority still holds between queued packets.
 
+One-cell and two-cell packets of flows with the same ``flow[0]`` at full rate keep one flow-table macro busy in every
+cycle, so a packet that arrives behind others can take longer than 8 cycles to be queued. The block then sends no
+first cell of a lower class until P is queued, and the egress can pause for a few cycles. In the testbench's
+``one_cell_rate`` runs at 6 and 7 banks this cost at most 2 of 2,000 one-cell packets in a 4,000-cycle window.
+
 
 Registers
 =========

@@ -388,17 +388,19 @@ Flow entry
   2. the youngest older packet of the same flow that the packet record, the waiting slot, the descriptor stage, the
      staging slot or the queue stage still holds, in the cycle in which that packet leaves the queue stage (the entry that it wrote if it
      was queued, its own copy if it was dropped),
-  3. the last-flow register, which holds the entry that the last queued packet wrote,
+  3. the last-flow register, which holds the entry of the last queued packet,
   4. a read of the flow table, requested with the first cell's write, and otherwise made, and repeated until it is
      granted, from the packet record, the waiting slot or the descriptor stage. A first cell that enters a record
      holding a closed packet requests the read with its write only when that packet needs no read of its own.
 
   A read for the packet in the descriptor stage goes before a read for the waiting slot, and that goes before a read
-  for the packet record and then the read of a first cell. On a flow-table macro the enqueue's write goes before the
-  read of a first cell, because the write's grant steers the queuing and must not wait for the ingress head. A read
-  that the record, the waiting slot or the descriptor stage repeats goes before the write. The first read of a packet
-  whose first cell entered a held record without its read gives way to the write, as a first cell's read does, so a
-  packet in the queue stage does not wait for a younger packet's first read.
+  for the packet record and then the read of a first cell. The enqueue's write of the held entry (see Queuing) gives
+  way to every read while no packet waits in the queue stage to be queued. While one waits, the write goes before the
+  read of a first cell, because it lets the queuing go ahead and the queuing must not wait for the ingress head. A
+  read that the record, the waiting slot or the descriptor stage repeats always goes before the write. The first read
+  of a packet whose first cell entered a held record without its read gives way to the write, as a first cell's read
+  does. No read is ever made for the flow of the held entry, because a packet of that flow takes the entry from the
+  last-flow register.
 
 Bank choice
   The cell allocator offers two candidate cells each cycle, the registered lowest free addresses of two banks. It
@@ -415,6 +417,11 @@ Bank choice
   second. Successive cells are therefore written to different banks. The dequeue reads one bank at a time, so two
   candidates always leave one that it is not reading. At 6 banks three banks remain after the exclusions, enough for
   two candidates.
+
+  Banks whose link macro has words to write come last in the rotation: a bank with a waiting link word in its entry,
+  a bank that a request register aims at, and a bank whose two append entries are both occupied. A last cell writes
+  its own link word directly, ahead of those words, and the queue stage waits for the packet's last link word, so a
+  last cell in such a bank held up the queuing by several cycles.
 
 Link words
   The link word of the previous cell (next cell, end 0, 32 bytes) is known only once the next cell's bank has been
@@ -441,7 +448,8 @@ Closing
   packets that arrive back to back outrun the remaining cycles. The enqueue therefore claims the macro ahead of the
   dequeue's start read in a cycle in which its ingress buffer holds three cells, the walker did not hold the macro in
   the cycle before, and the descriptor stage holds a packet whose flow entry is known and whose descriptor is not yet
-  written. The dequeue starts its packet a cycle later. The claim is made of registers alone, because it reaches the
+  written. It also claims the macro for such a packet whose last cell was accepted six cycles ago or more, so that the
+  packet is queued by eight cycles after its last cell where the queue stage does not wait. The dequeue starts its packet a cycle later. The claim is made of registers alone, because it reaches the
   dequeue's start. The ingress buffer is full only after three cells were accepted faster than the write stage took
   them, so the claim ends once the enqueue has caught up, and the cycle after each walk's access stays with the dequeue,
   so that walks in a row do not stop the egress.
@@ -450,20 +458,22 @@ Closing
   descriptor stage from the record or the waiting slot.
 
 Queuing
-  In the queue stage the packet asks for its flow-table write once all its link words have been written. Each packet's
+  In the queue stage the packet is ready to be queued once all its link words have been written. Each packet's
   words carry a 3-bit tag in the request registers and the waiting-word entries, which tells when they have. The
   packets in the record, the waiting slot, the descriptor stage, the staging slot and the queue stage can all have
-  words in flight, and their tags follow packet order, so no two of them share a tag. The request also waits while any verdict register is in
+  words in flight, and their tags follow packet order, so no two of them share a tag. The packet also waits while any verdict register is in
   intake (two cycles for each verdict, which keeps a flow compare off the request), and, when the packet's class is
   not empty, while both append entries of the bank of the class's tail packet are occupied. That bank and the class
   are registered when the packet enters the queue stage, because only this stage's queuing moves a class tail. A
   packet that enters from the staging slot in the cycle in which a packet of its class is queued takes that packet's
   head bank.
 
-  A packet is queued in exactly one cycle, the cycle in which its flow-table write is granted. It writes the entry
-  {head, tail = its head cell, epoch, class, count + 1}, where the head changes only when the count was 0 and the
-  count saturates at 1,023. In the same cycle ``class_queues`` appends it to its class and the last-flow register
-  takes the written entry. The queuing also sets the packet's queued-head and newest flags and its flow's queued
+  A ready packet is queued in the first cycle in which the last-flow register holds no entry that waits for the flow
+  table, or in which that entry's write is granted. Its new entry {head, tail = its head cell, epoch, class, count +
+  1}, where the head changes only when the count was 0 and the count saturates at 1,023, goes into the last-flow
+  register, and the register writes it to the flow table in a later cycle in which its macro is free. A packet
+  therefore waits for a flow-table macro only while an older entry still waits for one. In the queuing cycle
+  ``class_queues`` appends the packet to its class. The queuing also sets the packet's queued-head and newest flags and its flow's queued
   flag, and it clears the old tail's newest flag when the class choice found the tail queued and the dequeue has not
   sent the tail since. These flag writes are decided late in the cycle, so they are held in registers for one cycle
   before they reach the flags, and every reader of the flags takes a held write as done. A test and clear of a
@@ -497,6 +507,15 @@ Select
   when it holds a queued packet, including a packet appended to an empty class in this cycle. It also counts in the
   cycle after the dequeue took a head that was not the class's tail, while the class's next packet comes back in that
   head cell's link word, so strict priority waits for that class rather than serving a lower one.
+
+  Classes below a late packet do not count. A packet is late from the eighth cycle after its last cell was accepted
+  until it is queued or dropped, while it is in the packet record, the waiting slot, the descriptor stage, the staging
+  slot or the queue stage. Each of these stages counts the cycles since its packet's last cell, and the enqueue
+  registers the classes below every late packet. A start selected in the eighth cycle transfers its first cell in the
+  eleventh, so this keeps the priority bound of the Queue Manager Interface, section Ordering, when the closing
+  pipeline falls behind (see `Macro access budget`_). The egress then waits until the late packet is queued. A cell
+  still in the ingress buffer is not counted, because its write can wait for a free cell that only the dequeue can
+  free.
 
 Start, cycle s
   The dequeue starts the selected packet only when all of these hold:
@@ -567,7 +586,9 @@ Walker
 
 Intake
   The verdict accepted in cycle h takes the lowest free verdict register, which is in intake in cycles h+1 and h+2.
-  In cycle h+1 the walker reads the flow's entry, with top priority on that flow-table macro. In cycle h+2 it writes
+  In cycle h+1 the walker reads the flow's entry, with top priority on that flow-table macro. If the enqueue's
+  last-flow register holds an entry of the flow that is not yet written, the walker takes that entry instead. No
+  packet is queued during the intake, so that entry does not change before the write. In cycle h+2 it writes
   the entry back with epoch + 1 and count 0, which empties the chain, and loads the verdict register with the old
   epoch and the old tail. If the old count was not 0, the walk joins the walk queue. Otherwise no walk is queued, and
   the verdict register is free again in cycle h+3.
@@ -900,7 +921,10 @@ In the worst mix one packet arrives and one leaves in each two cycles.
   uses the rest.
 
 This fixes one access per descriptor and flow-table macro per cycle, with no slack, as the rate that the design must
-sustain.
+sustain. Packets that arrive faster for a while, such as one-cell packets back to back into the ingress buffer, or a
+cycle that the macro loses to a verdict's intake or a wait of the queue stage, leave the closing pipeline behind for
+as long as the mix lasts, and a packet can then be queued later than eight cycles after its last cell. The select then
+holds back lower classes (see `Dequeue`_, Select).
 
 A one-cell packet needs a descriptor write and a descriptor read of its own, and the dequeue starts no packet in a
 head's check cycle, so one-cell packets run at one packet per two cycles.
@@ -919,12 +943,13 @@ flow-table macro.
    * - Resource
      - Priority
    * - Descriptor
-     - walker hop, enqueue descriptor write while the ingress buffer is full, dequeue start read, enqueue descriptor
-       write
+     - walker hop, enqueue descriptor write while the ingress buffer is full or six cycles after the packet's last
+       cell, dequeue start read, enqueue descriptor write
    * - Flow table (each)
      - walker intake (read and write), table initializer, enqueue read repeated by the descriptor stage, the waiting
-       slot or the record, enqueue write, enqueue read of a first cell (with its write, or the record's first read of a
-       packet that entered a held record)
+       slot or the record, enqueue write of the held entry while a packet waits to be queued, enqueue read of a first
+       cell (with its write, or the record's first read of a packet that entered a held record), enqueue write of the
+       held entry
    * - Data bank
      - dequeue read, enqueue write (the enqueue avoids the bank that the dequeue reads)
    * - Link macro
@@ -974,7 +999,8 @@ Any flow mix counts, including flows of the same parity and a single class.
        the same cycle as the head read.
    * - One-cell packets
      - 1 packet per 2 cycles each way, 102.4 Gb/s, with ``in_ready`` never low in two cycles running
-     - one descriptor write and one read per packet on a single-port macro
+     - one descriptor write and one read per packet on a single-port macro. The egress can lose a cycle to the hold
+       for a late packet (see `Dequeue`_, Select)
    * - Walk
      - 1 hop per 2 cycles
      - read and write of one descriptor per hop, top priority, and no wait for the reclaim
@@ -1487,9 +1513,10 @@ Protocol models
 ===============
 
 The purge protocol was model-checked in Murphi before the RTL of the enqueue, dequeue and walker was written, and the
-models have since been brought to the protocol as built, except for three later changes of the closing pipeline: the
-waiting slot behind the packet record, the follow of an older packet of the flow in its queuing cycle, and the
-staging slot ahead of the queue stage. They run
+models have since been brought to the protocol as built, except for four later changes of the closing pipeline: the
+waiting slot behind the packet record, the follow of an older packet of the flow in its queuing cycle, the staging
+slot ahead of the queue stage, and the flow entry held in the last-flow register after the queuing, which the
+walker's intake takes in place of the table's. They run
 at the smallest sizes at which the requests collide.
 
 .. list-table::

@@ -521,3 +521,13 @@ Every figure rests on the SRAMs' typical-only views and is an estimate.
      - not routed
      - 14,924 um2 of cells, 54.4%
      - staging_layout.rst
+   * - Staging slot RTL, global-route repair
+     - RTL and flow of 71689f6
+     - repairs on global-route wires
+     - -45
+     - -18.0
+     - +4.7 ps
+     - none
+     - not routed
+     - 15,078 um2 of cells, 54.6%
+     - staging_layout.rst

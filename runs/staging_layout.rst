@@ -51,8 +51,11 @@ The last column gives the same stage of the RTL of commit 9d51609 on the same fl
    * - 5_1_global_route
      - 193 s, no overflow, setup -137.5 ps (TNS -41.0 ns), hold -78.5 ps (TNS -12.0 ns)
      - 147 s, no overflow, setup -126.1 ps (TNS -35.0 ns), hold -15.8 ps
-   * - 5_2_global_repair and later
-     - running when this record was written
+   * - 5_2_global_repair
+     - 2,458 s, setup -44.8 ps (TNS -18.0 ns), hold +4.7 ps, 54.6%
+     - see runs/frozen_layout.rst
+   * - 5_3_eco, estimate before its repairs
+     - setup -38.2 ps, hold -33.4 ps
      - see runs/frozen_layout.rst
 
 After placement the worst path runs from a link macro's read data through the dequeue's chase and the enqueue's
@@ -69,12 +72,12 @@ scaled to half size and 64 colours.
 
 The global route of the tree stage's database had no overflow and 1,719,951 um of wire, against 1,690,729 um on the
 RTL of 9d51609.
-Its hold figure is 62.7 ps worse than that run's at the same stage, and the repairs on global-route wires that come
-next have not ended yet, so the cause has not been read from the paths.
+Its hold figure is 62.7 ps worse than that run's at the same stage. The repairs on global-route wires took it to
++4.7 ps, and its cause was not read from the paths.
 
-Not run yet
------------
+Not run
+-------
 
-The repairs on global-route wires, the detailed route, the routed repairs, the finish, sign-off, the scan flush, the
-kit-update ECO and the hand-off views. The chain takes about ten hours here, and ``make`` restarts it from the first stage whose inputs
-changed.
+The run stopped in the eco stage, after the repairs on global-route wires, when its build folder was lost with the machine, and was
+not started again because the RTL changed at commit e9fd1a4 (runs/late_packets.rst, runs/hold_layout.rst). Its
+detailed route, routed repairs, finish, sign-off, scan flush, kit-update ECO and hand-off views never ran.

@@ -67,14 +67,6 @@ reason = "the state register only ever holds the five named codes, so the defaul
 # run catches them. None has a [[mutants.keep]] entry, because that key takes every mutant of its module out of the
 # draw, and each of these modules has mutants that the bench catches.
 #
-# Survivor 95, rtl/dequeue.sv, available_append[4] stuck at 1 in the chain that sets append_found. append_select has
-# a chain of its own and is unchanged, so only append_found is forced to 1. The select then loads start_valid high in
-# a queuing cycle in which no class can be served. That happens only when the appended class is ready, not pending,
-# and its head starts in that cycle, because an appended class counts in every other case. The next cycle is then
-# that head's check cycle, in which no packet starts and the select loads again. start_cell and start_class take the
-# same values as without the mutant. This holds for any inputs, so the mutant is equivalent, but the prover does not
-# finish it within its time.
-#
 # Survivor 25, rtl/cell_allocator.sv, bit 1 of the candidate pointer stuck at 1. The pointer only orders the search
 # for the two candidate banks, and every bank that the search finds has a free cell and the enqueue takes the one that
 # the dequeue does not read, so every cell is still written once, to a free address, in order. The search then starts
@@ -82,7 +74,7 @@ reason = "the state register only ever holds the five named codes, so the defaul
 # may not read it inside the design, and at 8 banks the ingress_rate and one_cell_rate windows of the bench still run
 # at one cell per cycle and one one-cell packet per two cycles with this mutant.
 #
-# Survivor 103, rtl/dequeue.sv, the term of one verdict register stuck at 0 in active_cover. The presentation of an
+# Survivor 104, rtl/dequeue.sv, the term of one verdict register stuck at 0 in active_cover. The presentation of an
 # accepted verdict holds vd_flow from p to the handshake h, so the presented register holds F in every cycle from p+1 to h+1
 # and compares by flow alone. The packet being sent in p+1 is covered there and keeps the cover in active_covered. A
 # packet whose head is checked in p+1 or later meets the presented register, the intake registers (h+1 and h+2) and

@@ -531,3 +531,13 @@ Every figure rests on the SRAMs' typical-only views and is an estimate.
      - not routed
      - 15,078 um2 of cells, 54.6%
      - staging_layout.rst
+   * - Late-packet hold RTL, placement
+     - RTL of e9fd1a4, flow of 71689f6
+     - placed
+     - -645
+     - -789.9
+     - not timed
+     - not read
+     - not routed
+     - 49,673 um2 with macros, 54% by report_design_area
+     - hold_layout.rst
